@@ -1,0 +1,16 @@
+// Test clock mux at the root of a clock domain
+module evcat_clock_mux (
+    input  wire func_clk,
+    input  wire test_clk,
+    input  wire test_mode,
+    output wire clk_out
+);
+
+    sg13g2_mux2_2 u_mux (
+        .A0 (func_clk),
+        .A1 (test_clk),
+        .S  (test_mode),
+        .X  (clk_out)
+    );
+
+endmodule

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it, working concrete cases through it. A second review of the plan added
+six cases. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. The state column says
+whether that test or run has been seen to pass; the README lists the runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Reads fill frame cycles 1 to 7 with 7, 7, 7 and 6 reads per bank, so a
+       write-back at cycle 18 to 20 meets a read on a busy bank in three
+       cases out of four (event at (10, 20) writing bank 3 against an event
+       at (30, 40) reading bank 3 in all seven cycles).
+     - high
+     - The write-back moves to cycle 16, frame cycle 0, which is free on
+       every bank. The decision keeps its own fixed latency L = 16. The
+       hazard window then holds the previous event alone.
+     - Surface-pipeline model; partition bench run ``hazard`` with the
+       one-access-per-bank and reads-by-cycle-7 assertions;
+       ``latency_cycles`` in every run.
+   * - 2
+     - A dropped FIFO word is invisible to the decoder: with row 13 dropped
+       between two column and mask pairs, row 13's events land in row 12,
+       and a dropped TIME word stamps later events with a stale time.
+     - high
+     - After a drop the write side stores a reserved gap word; the decoder
+       makes no event after it until new ROW, TIME and BASE words arrive.
+     - Partition bench run ``overflow`` (a line-rate burst of over 2,000
+       core cycles, every result scoreboarded).
+   * - 3
+     - A 16-nibble packet held ``rx_frame`` high for exactly the 16 cycles
+       of a break, and a break reset only the write pointer of the host
+       FIFO, so the core could replay stale entries.
+     - high
+     - Packets are at most 64 nibbles, a break is 256 cycles of
+       ``rx_frame`` high, and a reset of either side of a Gray FIFO resets
+       both sides; the FIFO reads empty until both are out of reset.
+     - Packet model; chip bench runs ``packets`` (maximum-length write and
+       read-back) and ``break``; the sign-off crossings check.
+   * - 4
+     - A lockup latch at the end of the last partition segment drove
+       ``scan_out`` half a cycle late: 24.5 ns against the 22.8 ns that
+       shift mode allows, before any clock tree.
+     - high
+     - Chains run through the four partitions first and end in the top
+       segment, whose last register is a rising-edge flop beside the south
+       pads.
+     - Chip-level timing in ``shift``; the scan flush simulation.
+   * - 5
+     - The surface has no empty value and is not cleared after reset, so
+       the first patch reads X and a cleared pixel looks fresh once in
+       every wrap.
+     - medium
+     - After reset the surface is written relative to the first TIME word
+       before any event is admitted; the scrubber restamps stale pixels.
+     - Four-state reset simulation; partition bench run ``wrap`` across two
+       timestamp wraps.
+   * - 6
+     - A strip of 1.05 mm2 cannot hold the partition at 65%: the patch and
+       bank output registers alone take half of it as scan flops.
+     - high
+     - The strip is sized from the first synthesis with scan, at 1:3.7 and
+       65%.
+     - First synthesis with scan; the utilization script on the placed
+       partition.
+   * - 7
+     - Four strips of 533 um and three channels (2,222 um) did not fit a
+       core of 2,190 um, and the edge pads' nets had no channel.
+     - medium
+     - The core is the stack with 30 um channels between strips and at
+       both ends; each edge pad sits over its destination.
+     - The floorplan check (partitions inside the core, channels at most
+       30 um); chip global route of the edge pad nets.
+   * - 8
+     - Rotated, the two top SRAMs (1,487 um) left 703 um of the east edge
+       for 16 host pads that need 1,280 um.
+     - medium
+     - Both SRAMs stand side by side at the north end of the top region.
+     - The chip floorplan script; the floorplan check of macro
+       orientation and pin sides.
+   * - 9
+     - A grid on TopMetal2 alone runs parallel to the rows and cannot reach
+       the rotated SRAMs' supply pins.
+     - medium
+     - Vertical TopMetal1 straps in the top region drop to the rails and
+       to the SRAM pins.
+     - Sign-off grid and macros checks at chip level.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Restamping an old pixel to half a wrap behind changes the order of
+       old pixels, so corners and flow would depend on the scrubber's phase.
+     - medium
+     - Every pixel at or past AGE_LIMIT is stale: never fresh in the arc
+       test and left out of the plane fit, whatever its value.
+     - Model and partition bench (the model has no scrubber, so any phase
+       effect fails a run); surface-pipeline model.
+   * - 2
+     - The surface was initialized before the sensor's time was known, so
+       pixels that never fired looked 16 ticks old.
+     - medium
+     - Initialization waits for the first TIME word after ``rst_n`` or a
+       lane reset and writes every pixel relative to it.
+     - Partition bench runs ``lane_reset`` and ``wrap``.
+   * - 3
+     - In a long overload each read of four words let the write side store
+       a gap and three words that cannot make an event, costing about 8.25
+       cycles an event.
+     - medium
+     - After a drop the write side keeps dropping until 128 places are free;
+       the decoder decodes the next words while it emits a vector.
+     - Partition bench run ``overflow`` with ``cycles_per_event``.
+   * - 4
+     - After a packet with a bad check, the expected sequence number was
+       undefined, so one bit error could lock the host out.
+     - medium
+     - A packet with a good check but the wrong number is drained, counted
+       as SEQUENCE and sets the expected number to its own plus one; it is
+       0 after ``rst_n`` and after a break.
+     - Packet model; chip bench run ``packets``.
+   * - 5
+     - Clipped patch pixels had no defined value; counting them as old made
+       straight edges at the quadrant seams into corners.
+     - medium
+     - Clipped pixels are neither fresh nor stale; an arc whose neighbour is
+       clipped fails, and the plane fit leaves them out.
+     - Partition bench run ``edges``.
+   * - 6
+     - Events that all hit one bank took all eight of its slots in every
+       frame and starved the scrubber there.
+     - medium
+     - Words that neither circle nor the 5 x 5 uses are not read; one of
+       them is always on the event's own bank.
+     - Partition bench run ``hazard`` (32 events on one bank across two
+       age limits); surface-pipeline model.

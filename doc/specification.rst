@@ -1,0 +1,219 @@
+EVCAT specification
+===================
+
+EVCAT sits between a 128 x 128 dynamic-vision sensor and a perception SoC.
+The sensor sends address events on four lanes, one per 64 x 64 quadrant. For
+every event we keep a time surface of the quadrant up to date, decide whether
+the event is a corner, and fit a plane to the timestamps around it to get its
+normal flow. Corners are merged across quadrants, tied to one of 64 tracks
+and sent to the host as 64-bit records over a forwarded-clock DDR link. The
+host configures the part with packets on a return lane.
+
+Ports, formats, registers and the exact arithmetic are in the interface page
+(:doc:`interface`); this page gives the structure, clocking, floorplan and
+the budgets that follow from them.
+
+Structure
+---------
+
+=========  ==============  =====================================================  ============
+Level      Module          Contents                                               Instances
+=========  ==============  =====================================================  ============
+Partition  ``evcat_quad``  lane capture, lane FIFO, decoder, bank scheduler and   4
+                           scrubber, four surface banks, hazard window, two
+                           event engines, registers
+Top        ``evcat_chip``  pads, clock and reset generation, corner merge,        1
+                           tracker, record queue, host output, host receiver,
+                           registers
+=========  ==============  =====================================================  ============
+
+The partition is hardened once and placed four times with no parameter
+override, so it never knows its quadrant. It works in quadrant coordinates
+and the top adds the offset. ENGINES sets the partition's size. With two
+engines each takes one event every 16 cycles and the partition one every 8,
+which is the required rate. One engine halves the rate, and a third adds
+area but no throughput, because the banks are then full. ENGINES is 2.
+
+Clocks and modes
+----------------
+
+==============  ==========================  ========  ============  ===========================================
+Clock           Source                      Period    Setup margin  Registers
+==============  ==========================  ========  ============  ===========================================
+``core_clk``    north pad                   6.4 ns    0.192 ns      everything not listed below
+``lane_clk``    west pads, one per lane     20 ns     0.6 ns        lane capture (both edges), FIFO write port
+``tx_clk2x``    ``core_clk`` / 2            12.8 ns   0.384 ns      host output registers
+``tx_clk``      ``tx_clk2x`` / 2, falling   25.6 ns   0.768 ns      none inside; times the host data ports
+``host_clk``    east pad, from the host     40 ns     1.2 ns        return-lane receiver
+==============  ==========================  ========  ============  ===========================================
+
+Hold margin is 50 ps for every clock. The lane clocks and ``host_clk`` are
+asynchronous to everything else and to each other. The host data registers
+launch on rising ``tx_clk2x`` edges and ``tx_clk`` toggles on falling ones,
+so each ``tx_clk`` edge sits in the middle of a 12.8 ns data eye. The host
+needs 2.5 ns of setup and hold, so about 3.9 ns are left on each side for the
+pads, the board load and the skew between the host outputs.
+
+In scan shift (``test_mode`` = 1) a clock mux at the root of every domain
+selects the ``core_clk`` pad, which then runs at 25 MHz, and the reset
+synchronizers are bypassed. Ten chains each run from ``scan_in[i]`` through
+``u_quad0`` to ``u_quad3`` and then the top segment to ``scan_out[i]``.
+Every level splits its scan flops into ten equal segments. A lockup latch
+ends each partition segment and marks each change of clock tree inside a
+level. The top segment ends in a rising-edge flop beside the south pads,
+because a latch there would drive ``scan_out`` half a cycle late: the output
+must settle by 40 - 16 - 1.2 = 22.8 ns, and a latch opening at 20 ns plus the
+4.5 ns of a 10 pF pad misses that before any clock tree.
+
+Resets
+~~~~~~
+
+``rst_n`` asserts asynchronously everywhere and is released through a
+two-stage synchronizer in each domain of each level. A lane, the output path
+and the host receiver can each be reset alone (see the interface page for
+what each reset clears and what the other side sees). A reset of either side
+of a Gray-coded FIFO resets both sides, the far one through its own
+synchronizer, and the FIFO reads empty until both are out of reset.
+
+Partition datapath
+------------------
+
+Lane capture samples the five lane inputs on both edges of ``lane_clk`` in
+registers at the west pins, assembles 16-bit words and writes them into the
+256-word lane FIFO (two-port SRAM, port A on ``lane_clk``, port B on
+``core_clk``, Gray pointers through two-stage synchronizers). The decoder on
+the core side turns words into events. It decodes header words ahead while
+it emits the events of a vector, so a repeated group of TIME, ROW, BASE and a
+12-event VECTOR still gives one event every 8 cycles.
+
+A word that finds the FIFO full is dropped. The write side then drops until
+128 places are free and stores one gap word, after which the decoder waits
+for new ROW, TIME and BASE words. The hysteresis matters in a long overload.
+Without it, every read of four words lets in a gap word and three words that
+cannot make an event, and reading those costs about 0.25 cycles an event.
+
+Time surface and frame schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 64-bit surface word holds four pixels of one row, and word w of row y lives
+in bank (y + w) mod 4. A patch covers rows y - 4 to y + 4 and words w - 1 to
+w + 1, and this skew puts reads of class k = (dy + dw) mod 4 on bank
+(b0 + k) mod 4, where b0 is the event's own bank. For an interior event the
+classes hold 7, 7, 6 and 7 of the 27 words. A frame is 8 cycles: cycle 0
+takes the write-back of the event admitted two frames earlier, which is free
+on every bank, and cycles 1 to 7 take the reads, one per class and cycle.
+
+Only the words that a circle or the 5 x 5 uses are read. Rows y - 3 and
+y + 3 each use two of their three words, and one of the unused ones is always
+in class 0, on the event's own bank. So even when every event lands on one
+bank, that bank has at least one free slot in each frame, and the scrubber
+gets its read and its write on every bank within two frames.
+
+The scrubber reads a word in a free slot, restamps each pixel that is AGE_LIMIT
+or more ticks old to the current time minus 16,384, and writes the word back
+with a bit mask in a later free slot on the same bank. Pixels that an event
+wrote after the scrubber's read are left out of the mask. A bank has 256
+words and at least one read and one write slot every two frames, so a sweep
+takes at most 4,096 cycles (26 us), against the 16,384 ticks (16 ms) that a
+restamped pixel takes to wrap back into the fresh range.
+
+Event pipeline
+~~~~~~~~~~~~~~
+
+Cycles count from the admission of the event (cycle 0, frame cycle 0).
+
+=============  ============================================================
+Cycle          Step
+=============  ============================================================
+0              event admitted and handed to the next engine in turn
+1 to 7         bank reads
+2 to 8         read data registered at each bank's pins and aligned into
+               the engine's patch registers
+9              hazard window forwards the previous event's timestamp into
+               the matching patch register, the centre included
+10 to 15       arc tests on both circles and the plane fit
+16             write-back of the event's own pixel (frame cycle 0), and the
+               corner decision and flow at the result port
+=============  ============================================================
+
+Every event takes exactly 16 cycles to its write-back and to its result,
+within the required 20. The next event reads its patch in cycles 9 to 15 of
+this one, before the write-back, so the hazard window holds exactly one
+event, the previous one. The event after that reads after the write-back and
+needs no forward.
+
+Top datapath
+------------
+
+The merge takes the four result streams, counts events and corners per
+partition, adds the quadrant offset and passes corners to the tracker,
+round-robin, one every two cycles. Four partitions give at most four corners
+in 8 cycles, which is exactly the merge rate. The tracker keeps the 64 track
+positions in registers for a parallel nearest-match search and the flows in
+the 64 x 64 SRAM, updated read-modify-write with a bypass for back-to-back
+updates of one track. Records go into the 256 x 32 record queue, two words
+each. The serializer sends a record every 16 core cycles (102.4 ns), so the
+host link carries 9.8 million records a second, which is the bound on the
+corner rate that the host sees. The host receiver runs on ``host_clk`` and
+passes good requests to the core through a 16-entry Gray-coded FIFO that is
+written as a packet arrives and committed only when its check word is good.
+
+Memories
+--------
+
+=========  ====================================  =====  ==============  ========================
+Level      Macro                                 Count  Use             Clocks
+=========  ====================================  =====  ==============  ========================
+partition  ``RM_IHPSG13_2P_256x16_c2_bm_bist``   1      lane FIFO       A ``lane_clk``, B core
+partition  ``RM_IHPSG13_1P_256x64_c2_bm_bist``   4      surface banks   ``core_clk``
+top        ``RM_IHPSG13_1P_64x64_c2_bm_bist``    1      track flows     ``core_clk``
+top        ``RM_IHPSG13_2P_256x32_c2_bm_bist``   1      record queue    ``core_clk``, both ports
+=========  ====================================  =====  ==============  ========================
+
+That is 5 macros in each partition and 22 in all. Each macro sits behind a
+wrapper with ``A_DLY`` and ``B_DLY`` tied to 1 and the BIST port off. The read
+access is about 5.2 ns at the slow corner against 6.4 ns, so every read data
+output goes straight into a register at the macro's pins.
+
+Floorplan
+---------
+
+The partitions are stacked north to south in lane order as strips of about
+1:3.7, west-aligned, with 30 um channels between them and at the north and
+south ends of the stack. The top region runs the full core height east of
+them at 64% utilization. Inside a strip the data flows west to east: lane
+pins and capture registers at the middle of the west edge, the FIFO macro
+just east of them (R90, pins east), the four banks in two columns, the north
+pair in R0 along the north edge and the south pair in MX along the south
+edge, so that all bank pins face the band between them where the patch
+registers and engines sit, and the result registers at the east pins. The
+banks block Metal1 to Metal4, so only Metal5 crosses them.
+
+Sizes
+~~~~~
+
+The partition strip was first estimated at 1,971 x 533 um (1.05 mm2). Less
+its macros (430,243 um2) that leaves 16 um2 per cell at 65%, while the patch
+and bank output registers alone, as 73 um2 scan flops, take about 208,000
+um2 of it. The strip is therefore sized from the first synthesis with scan,
+at 1:3.7 and 65%; runs/ records the measured area and the resulting strip,
+core and die.
+
+The west side sets a floor on the die height: 24 lane pads and one supply
+pad per lane fill 28 slots of 80 um, 2,240 um, plus two 180 um corners. The
+core is the stack of four strips and five 30 um channels; the die adds the
+core ring and the pad ring.
+
+Power
+-----
+
+Partitions route on Metal1 to Metal5 and carry their grid on TopMetal1
+(vertical straps, supply pins on TopMetal1) with Metal5 stripes across the
+banks' Metal4 supply pins. The top routes up to TopMetal1 and puts its grid
+on TopMetal2 (horizontal straps and a core ring), which joins the partitions'
+TopMetal1 pins by vias, and adds vertical TopMetal1 straps in the top region
+that drop to the rails and to the rotated SRAMs' pins. Where two TopMetal2
+lines wider than 5 um run side by side for more than 50 um they are kept 5 um
+apart. The static drop budget of 3% per rail is split into 1% inside a
+partition and 2% from the pads to the partition pins and top cells, since
+the drops of the two levels add.

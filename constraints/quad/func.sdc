@@ -1,0 +1,66 @@
+# evcat_quad in functional mode
+
+# Mode
+# Scan is off and every clock mux passes its functional clock.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# core_clk
+create_clock -name core_clk -period 6.4 [get_ports core_clk]
+set_clock_uncertainty -setup 0.192 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# lane_clk
+create_clock -name lane_clk -period 20.0 [get_ports lane_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks lane_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks lane_clk]
+
+source constraints/quad/boundary.sdc
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set lane [at_mean_arrival lane_clk]
+
+# Sensor lane, both edges
+# The chip's pins give 3.0 ns min and 7.0 ns max after each edge. We leave
+# 0.5 ns each way for the pads and wires, which may delay lane_clk and its
+# data differently before they reach the partition.
+set lane_inputs [get_ports {lane_data[*] lane_frame}]
+set_input_delay {*}$lane -min 2.5 $lane_inputs
+set_input_delay {*}$lane -max 7.5 $lane_inputs
+set_input_delay {*}$lane -min 2.5 -clock_fall -add_delay $lane_inputs
+set_input_delay {*}$lane -max 7.5 -clock_fall -add_delay $lane_inputs
+
+# Register port
+set_input_delay {*}$core -min 0.0 [get_ports {cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$core -max 3.8 [get_ports {cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$core -min -0.2 [get_ports {stat_rdata[*]}]
+set_output_delay {*}$core -max 3.8 [get_ports {stat_rdata[*]}]
+
+# Events
+set_output_delay {*}$core -min -0.2 [get_ports {evt_*}]
+set_output_delay {*}$core -max 3.8 [get_ports {evt_*}]
+
+# Scan chain
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 3.8 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -min -0.2 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 3.8 [get_ports {scan_out[*]}]
+# A segment ends in a lockup latch that opens on the low phase, and scan_en
+# is 0 here, so no register captures scan_out in this mode. Its hold check stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# Reset
+# rst_n is asynchronous and reaches only the reset synchronizers, which
+# release it in each domain. Its path is bounded to one core cycle.
+set_max_delay 6.4 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Crossings between lane_clk and core_clk
+# Gray pointers, counters and the lane reset pass through two-stage
+# synchronizers. One core cycle bounds their skew, so a Gray word changes
+# one bit at a time at the far side.
+set_max_delay 6.4 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
+set_max_delay 6.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]

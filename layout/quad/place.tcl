@@ -1,0 +1,44 @@
+# Partition placement
+source layout/common/kit.tcl
+
+open_stage 2_3_pdn
+set block [ord::get_db_block]
+
+# Port buffers
+# scan_en and test_mode sit under case analysis in this mode, which the
+# port buffering passes over, so they get their buffers by hand.
+buffer_ports
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$block findBTerm $port] getNet] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Global placement
+global_placement -timing_driven -routability_driven -density 0.72
+
+# Electrical repair
+# -case_ports builds a tree for scan_en and test_mode, which reach every
+# scan flop and clock mux.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Setup repair before the clock tree
+repair_timing -setup -setup_margin 0.05
+
+detailed_placement
+check_placement
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout capacitance slew input_pin} -digits 3 > $build/reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $build/reports/3_place_hold.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 3 > $build/reports/3_place_setup_ends.rpt
+
+save_stage 3_place

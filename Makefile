@@ -5,9 +5,6 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 
-export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-export KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-
 QUAD_RTL = $(sort $(wildcard rtl/common/*.v rtl/quad/*.v))
 CHIP_RTL = $(QUAD_RTL) $(sort $(wildcard rtl/chip/*.v))
 
@@ -22,22 +19,26 @@ FORCE:
 # Content stamps
 # A stage runs again when the content of its inputs or its command changes,
 # not their dates: the stamp is rewritten only when the hash differs.
-# $(call stamp,STAMP,INPUTS,COMMAND)
+# $(call stamp_rule,STAMP,INPUTS,COMMAND)
 define stamp_rule
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; echo '$(TOOL_VERSIONS)'; sha256sum $(2); } | sha256sum > $$@.new
+	@{ echo '$(3)'; echo '$(TOOL_VERSIONS)'; sha256sum $$(filter-out FORCE,$$^); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT,OUTPUT)
+# $(call layout_stage,LEVEL,SCRIPT,INPUTS,OUTPUT)
 define layout_stage
-$(eval $(call stamp_rule,build/$(1)/.stamp/$(5),$(4) layout/$(1)/$(3).tcl $(LAYOUT_COMMON) $(wildcard constraints/$(1)/*.sdc),$(PNR)))
-build/$(1)/$(5).odb: build/$(1)/.stamp/$(5)
+build/$(1)/.stamp/$(4): $(3) layout/$(1)/$(2).tcl $(LAYOUT_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(PNR)'; echo '$(TOOL_VERSIONS)'; sha256sum $$(filter-out FORCE,$$^); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/$(4).odb: build/$(1)/.stamp/$(4)
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	@echo "$(1): $(3)"
-	@LEVEL=$(1) $(PNR) layout/$(1)/$(3).tcl > build/$(1)/logs/$(5).log 2>&1 \
-	  || { tail -40 build/$(1)/logs/$(5).log; exit 1; }
+	@echo "$(1): $(2)"
+	@LEVEL=$(1) $(PNR) layout/$(1)/$(2).tcl > build/$(1)/logs/$(4).log 2>&1 \
+	  || { tail -40 build/$(1)/logs/$(4).log; exit 1; }
 	@test -s $$@
 endef
 

@@ -27,9 +27,10 @@ set_output_delay {*}$core -max 15.0 [get_ports {scan_out[*]}]
 
 # Sensor lane on core_clk
 # The lane registers on the falling edge capture 20 ns after the launch.
-set lane_inputs [get_ports {lane_data[*] lane_frame}]
+# lane_clk reaches only its clock mux, which passes core_clk here.
+set lane_inputs [get_ports {lane_clk lane_data[*] lane_frame}]
 set_input_delay {*}$core -min 16.0 $lane_inputs
-set_input_delay {*}$core -max 18.0 $lane_inputs
+set_input_delay {*}$core -max 17.0 $lane_inputs
 
 # Register port
 set_input_delay {*}$core -min 0.0 [get_ports {cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]

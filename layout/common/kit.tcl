@@ -1,7 +1,7 @@
 # Kit views and shared settings of every layout stage
 
-set kit $::env(KIT_DIR)
-set platform $::env(PLATFORM_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set level $::env(LEVEL)
 set build build/$level
 

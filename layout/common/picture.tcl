@@ -1,6 +1,6 @@
 # Layout picture of a placed level, read from its DEF
-set kit $::env(KIT_DIR)
-set platform $::env(PLATFORM_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef

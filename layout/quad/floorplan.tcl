@@ -104,7 +104,9 @@ foreach inst [concat [list $fifo] $banks] {
 }
 
 # Rows clear of the macros
-cut_rows -halo_width_x 10 -halo_width_y 10
+# 16 um each side also leaves the 31 um gap between the bank columns
+# empty, where cells would crowd the mouths of the channel.
+cut_rows -halo_width_x 16 -halo_width_y 10
 
 # Pins
 # Lane pins at the middle of the west edge, scan pins near the east end of

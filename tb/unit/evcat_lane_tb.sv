@@ -88,8 +88,8 @@ module evcat_lane_tb;
                 send_half = 1;
             end else begin
                 lane_frame = 1'b0;
-                rise_nibble = $urandom_range(15, 0);
-                fall_nibble = $urandom_range(15, 0);
+                rise_nibble = 4'($urandom_range(15, 0));
+                fall_nibble = 4'($urandom_range(15, 0));
             end
             lane_data = rise_nibble;
             #(LANE_QUARTER);
@@ -148,7 +148,7 @@ module evcat_lane_tb;
                 end
             end
             BASE: begin
-                model_base = word[5:0];
+                model_base = int'(word[5:0]);
                 model_pol = word[11];
                 model_base_valid = 1'b1;
             end
@@ -156,7 +156,7 @@ module evcat_lane_tb;
                 if (model_row_valid && model_time_valid && model_base_valid) begin
                     for (int i = 0; i < 12; i++) begin
                         if (word[i] && model_base + i < 64) begin
-                            e.x = model_base + i;
+                            e.x = 6'(model_base + i);
                             e.y = model_row;
                             e.t = {model_time_high, model_time_low};
                             e.pol = model_pol;
@@ -291,22 +291,28 @@ module evcat_lane_tb;
 
     task automatic check_overload_event(input lane_event_t e);
         int g;
+        int x;
+        int y;
+        int pol;
+        x = int'(e.x);
+        y = int'(e.y);
+        pol = int'(e.pol);
         if (e.t % 7 != 0) begin
             $display("ERROR: overload event with time %0d", e.t);
             errors++;
             return;
         end
-        g = e.t / 7;
-        if (e.y != g % 64 || e.pol != g % 2 || e.x < g % 53 || e.x > g % 53 + 11) begin
+        g = int'(e.t) / 7;
+        if (y != g % 64 || pol != g % 2 || x < g % 53 || x > g % 53 + 11) begin
             $display("ERROR: overload event x=%0d y=%0d pol=%0d does not belong to group %0d", e.x, e.y, e.pol, g);
             errors++;
         end
-        if (g < last_group || (g == last_group && e.x <= last_x)) begin
+        if (g < last_group || (g == last_group && x <= last_x)) begin
             $display("ERROR: overload event of group %0d column %0d out of order", g, e.x);
             errors++;
         end
         last_group = g;
-        last_x = e.x;
+        last_x = x;
         if (group_count.exists(g)) begin
             group_count[g]++;
         end else begin
@@ -383,13 +389,13 @@ module evcat_lane_tb;
 
         // Random words at random spacing, core taking at once
         for (int n = 0; n < 300; n++) begin
-            w = $urandom();
+            w = 16'($urandom());
             if ($urandom_range(3, 0) == 0) begin
                 w[15:12] = VECTOR;
             end else if ($urandom_range(3, 0) == 0) begin
                 w[15:12] = GAP;
             end else begin
-                w[15:12] = $urandom_range(7, 0);
+                w[15:12] = 4'($urandom_range(7, 0));
             end
             send(w);
             if ($urandom_range(2, 0) == 0) begin

@@ -77,7 +77,7 @@ module evcat_tracker_tb;
   endfunction
 
   logic clk = 0;
-  logic rst_n = 0;
+  logic rst_n;
   logic [6:0] radius = 7'd8;
   logic ready;
   logic in_valid = 0;
@@ -232,6 +232,7 @@ module evcat_tracker_tb;
 
   initial begin
     $display("tracker bench");
+    #1 rst_n = 0;
     repeat (5) @(negedge clk);
     rst_n = 1;
     repeat (3) @(negedge clk);

@@ -1,5 +1,6 @@
 # Partition placement
 source layout/common/kit.tcl
+source layout/common/scan.tcl
 
 open_stage 2_3_pdn
 set block [ord::get_db_block]
@@ -15,6 +16,27 @@ foreach port {scan_en test_mode} {
 
 # Global placement
 global_placement -timing_driven -routability_driven -density 0.72
+
+# Scan chains
+# Each starts at its scan_in pin and ends in a lockup latch before the
+# buffer of its scan_out pin, in the order of the pins.
+set heads {}
+set tails {}
+for {set chain 0} {$chain < 10} {incr chain} {
+    lappend heads [[$block findBTerm scan_in\[$chain\]] getNet]
+    set tail [$block findBTerm scan_out\[$chain\]]
+    foreach iterm [[$tail getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set tail [[$iterm getInst] findITerm A]
+        }
+    }
+    lappend tails $tail
+}
+stitch_scan_chains $heads $tails 1
+foreach net $heads {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name [$net getName]_buffer \
+        -net_name [$net getName]_buffered
+}
 
 # Electrical repair
 # -case_ports builds a tree for scan_en and test_mode, which reach every

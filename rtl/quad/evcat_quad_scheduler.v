@@ -358,6 +358,17 @@ module evcat_quad_scheduler #(
     // Reference time: the oldest event that can still read the surface, or
     // the decoder's time when none is pending. Scrubbing against it never
     // turns a pixel stale before an event that sees it would find it stale.
+    // The lane shows a decoded event one cycle after the decoder has it, so
+    // the decoder's time is taken only after two cycles without an event.
+    reg lane_quiet;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            lane_quiet <= 1'b0;
+        else
+            lane_quiet <= ~event_valid & ~input_valid;
+    end
+
     always @(posedge clk) begin
         if (read_phase != 3'd0)
             reference_time <= read_t;
@@ -365,7 +376,7 @@ module evcat_quad_scheduler #(
             reference_time <= input_t;
         else if (event_valid)
             reference_time <= event_t;
-        else
+        else if (lane_quiet)
             reference_time <= now_time;
     end
 

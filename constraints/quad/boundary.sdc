@@ -8,8 +8,12 @@ set_timing_derate -late -net_delay 1.05
 
 # Drive and load
 # Top-level buffers drive every input, the clocks included, and each output
-# reaches a few pins of the top across a channel.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# reaches a few pins of the top across a channel. The timing views are
+# written without the drivers, which would else count a buffer into every
+# arc that the top times again with its own.
+if {![info exists ::writing_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.02 [all_outputs]
 
 # Electrical limits

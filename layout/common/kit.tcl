@@ -5,7 +5,12 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set level $::env(LEVEL)
 set build build/$level
 
-set corner slow_1p08V_125C
+# Liberty corners of the cells, SRAMs and pads
+set corners {
+    slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_3p0V_125C}
+    typ  {typ_1p20V_25C   typ_1p20V_25C   typ_1p2V_3p3V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_3p6V_m40C}
+}
 set sram_macros {
     RM_IHPSG13_1P_256x64_c2_bm_bist
     RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -43,15 +48,16 @@ proc read_kit_lefs {} {
     }
 }
 
-proc read_kit_liberty {} {
-    global kit corner sram_macros level
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+proc read_kit_liberty {{corner slow}} {
+    global kit corners sram_macros level
+    lassign [dict get $corners $corner] cells srams pads
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
     if {$level eq "chip"} {
-        read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-        read_liberty build/quad/views/evcat_quad_slow.lib
+        read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
+        read_liberty build/quad/views/evcat_quad_$corner.lib
     }
     foreach macro $sram_macros {
-        read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
+        read_liberty $kit/sg13g2_sram/lib/${macro}_$srams.lib
     }
 }
 

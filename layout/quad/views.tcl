@@ -1,0 +1,23 @@
+# Partition abstract and timing views for the top, one corner a session
+source layout/common/kit.tcl
+
+set view_corner $::env(CORNER)
+set source 3_place
+
+read_kit_liberty $view_corner
+read_db $build/$source.odb
+set ::writing_views 1
+read_sdc constraints/quad/func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $build/views
+write_timing_model -library_name evcat_quad_$view_corner -cell_name evcat_quad \
+    $build/views/evcat_quad_$view_corner.lib
+
+# Abstract
+# The top routes nothing across the partition below TopMetal2, so every
+# layer up to TopMetal1 is blocked but for the pins.
+if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/evcat_quad.lef
+}

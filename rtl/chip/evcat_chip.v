@@ -139,18 +139,20 @@ module evcat_chip (
     wire tx_clk2x;
     wire tx_toggle_clk;
     wire tx_rst_n;
+    wire tx_toggle_rst_n;
     wire host_clk_root;
 
     evcat_clocks u_clocks (
-        .core_clk     (core_clk_in),
-        .host_clk_pad (host_clk_in),
-        .rst_n        (rst_n_in),
-        .test_mode    (test_mode_in),
-        .core_rst_n   (core_rst_n),
-        .tx_clk2x     (tx_clk2x),
-        .tx_toggle_clk(tx_toggle_clk),
-        .tx_rst_n     (tx_rst_n),
-        .host_clk     (host_clk_root)
+        .core_clk       (core_clk_in),
+        .host_clk_pad   (host_clk_in),
+        .rst_n          (rst_n_in),
+        .test_mode      (test_mode_in),
+        .core_rst_n     (core_rst_n),
+        .tx_clk2x       (tx_clk2x),
+        .tx_toggle_clk  (tx_toggle_clk),
+        .tx_rst_n       (tx_rst_n),
+        .tx_toggle_rst_n(tx_toggle_rst_n),
+        .host_clk       (host_clk_root)
     );
 
     // Partitions
@@ -433,17 +435,18 @@ module evcat_chip (
 
     // Host output
     evcat_host_tx u_host_tx (
-        .tx_clk2x   (tx_clk2x),
-        .toggle_clk (tx_toggle_clk),
-        .rst_n      (tx_rst_n),
-        .scan_en    (scan_en_in),
-        .clear      (output_reset),
-        .hold       (hold),
-        .hold_full  (hold_full),
-        .take_toggle(take_toggle),
-        .tx_clk     (tx_clk_out),
-        .tx_data    (tx_data_out),
-        .tx_frame   (tx_frame_out)
+        .tx_clk2x    (tx_clk2x),
+        .toggle_clk  (tx_toggle_clk),
+        .rst_n       (tx_rst_n),
+        .toggle_rst_n(tx_toggle_rst_n),
+        .scan_en     (scan_en_in),
+        .clear       (output_reset),
+        .hold        (hold),
+        .hold_full   (hold_full),
+        .take_toggle (take_toggle),
+        .tx_clk      (tx_clk_out),
+        .tx_data     (tx_data_out),
+        .tx_frame    (tx_frame_out)
     );
 
 endmodule

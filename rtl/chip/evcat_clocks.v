@@ -8,6 +8,7 @@ module evcat_clocks (
     output wire tx_clk2x,
     output wire tx_toggle_clk,
     output wire tx_rst_n,
+    output wire tx_toggle_rst_n,
     output wire host_clk
 );
 
@@ -60,6 +61,13 @@ module evcat_clocks (
         .rst_n_in (rst_n),
         .test_mode(test_mode),
         .rst_n_out(tx_rst_n)
+    );
+
+    evcat_reset_sync u_tx_toggle_reset (
+        .clk      (tx_toggle_clk),
+        .rst_n_in (rst_n),
+        .test_mode(test_mode),
+        .rst_n_out(tx_toggle_rst_n)
     );
 
 endmodule

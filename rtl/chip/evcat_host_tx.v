@@ -9,6 +9,7 @@ module evcat_host_tx (
     input  wire        tx_clk2x,
     input  wire        toggle_clk,
     input  wire        rst_n,
+    input  wire        toggle_rst_n,
     input  wire        scan_en,
     input  wire        clear,
 
@@ -31,8 +32,8 @@ module evcat_host_tx (
             phase <= ~phase;
     end
 
-    always @(posedge toggle_clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge toggle_clk or negedge toggle_rst_n) begin
+        if (!toggle_rst_n)
             tx_clk <= 1'b0;
         else
             tx_clk <= phase;

@@ -31,6 +31,8 @@ module evcat_tracker (
     localparam NO_MATCH = 8'hFF;
 
     // Match key: 0 and the distance when in range, else all ones
+    // The borrow of each difference picks the other order, so no separate
+    // comparator sits ahead of the absolute value.
     function [7:0] match_key;
         input [6:0] track_x;
         input [6:0] track_y;
@@ -38,12 +40,16 @@ module evcat_tracker (
         input [6:0] corner_y;
         input [6:0] limit;
         input       track_valid;
+        reg [7:0] x_forward;
+        reg [7:0] y_forward;
         reg [6:0] dx;
         reg [6:0] dy;
         reg [7:0] distance;
         begin
-            dx = (track_x > corner_x) ? track_x - corner_x : corner_x - track_x;
-            dy = (track_y > corner_y) ? track_y - corner_y : corner_y - track_y;
+            x_forward = {1'b0, track_x} - {1'b0, corner_x};
+            y_forward = {1'b0, track_y} - {1'b0, corner_y};
+            dx = x_forward[7] ? corner_x - track_x : x_forward[6:0];
+            dy = y_forward[7] ? corner_y - track_y : y_forward[6:0];
             distance = {1'b0, dx} + {1'b0, dy};
             if (track_valid && distance <= {1'b0, limit})
                 match_key = {1'b0, distance[6:0]};
@@ -106,6 +112,24 @@ module evcat_tracker (
     reg [12:0] s0_flow_y;
     reg [6:0]  s0_radius;
 
+    // Four copies of the corner position and radius, one per quarter of the
+    // tracks, so that stage 1 does not wait for a 64-way buffer tree.
+    reg [4*7-1:0] s0_x_copy;
+    reg [4*7-1:0] s0_y_copy;
+    reg [4*7-1:0] s0_radius_copy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s0_x_copy <= 28'd0;
+            s0_y_copy <= 28'd0;
+            s0_radius_copy <= 28'd0;
+        end else if (in_valid & ready) begin
+            s0_x_copy <= {4{in_x}};
+            s0_y_copy <= {4{in_y}};
+            s0_radius_copy <= {4{radius}};
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s0_valid <= 1'b0;
@@ -158,7 +182,9 @@ module evcat_tracker (
             s1_radius <= 7'd0;
         end else begin
             for (i = 0; i < TRACKS; i = i + 1)
-                s1_keys[8*i +: 8] <= match_key(track_x[i], track_y[i], s0_x, s0_y, s0_radius, track_valid[i]);
+                s1_keys[8*i +: 8] <= match_key(track_x[i], track_y[i], s0_x_copy[7*(i/16) +: 7],
+                                               s0_y_copy[7*(i/16) +: 7], s0_radius_copy[7*(i/16) +: 7],
+                                               track_valid[i]);
             s1_valid <= s0_valid;
             s1_reply <= s0_reply;
             s1_x <= s0_x;
@@ -176,7 +202,7 @@ module evcat_tracker (
     reg              s3_reply;
     reg              s3_match;
     reg [5:0]        s3_track;
-    reg [TRACKS-1:0] s3_select;
+    reg [TRACKS-1:0] s3_select;      // one-hot, empty without a corner
     reg [6:0]        s3_x;
     reg [6:0]        s3_y;
     reg [14:0]       s3_t;
@@ -196,7 +222,7 @@ module evcat_tracker (
     always @(*) begin
         masked_keys = s1_keys;
         for (i = 0; i < TRACKS; i = i + 1) begin
-            if (s3_valid && s3_select[i])
+            if (s3_select[i])
                 masked_keys[8*i +: 8] = NO_MATCH;
         end
         for (i = 0; i < 16; i = i + 1) begin
@@ -313,7 +339,7 @@ module evcat_tracker (
             s3_reply <= s2_reply;
             s3_match <= match;
             s3_track <= chosen_track;
-            s3_select <= chosen_select;
+            s3_select <= s2_valid ? chosen_select : {TRACKS{1'b0}};
             s3_x <= s2_x;
             s3_y <= s2_y;
             s3_t <= s2_t;
@@ -335,7 +361,7 @@ module evcat_tracker (
             end
         end else begin
             for (i = 0; i < TRACKS; i = i + 1) begin
-                if (s3_valid && s3_select[i]) begin
+                if (s3_select[i]) begin
                     track_valid[i] <= 1'b1;
                     track_x[i] <= s3_x;
                     track_y[i] <= s3_y;

@@ -23,21 +23,23 @@ module evcat_chip_output_tb;
   logic tx_clk2x;
   logic tx_toggle_clk;
   logic tx_rst_n;
+  logic tx_toggle_rst_n;
   logic host_clk;
   logic tx_clk;
   logic [7:0] tx_data;
   logic tx_frame;
 
   evcat_clocks u_clocks (
-    .core_clk     (core_clk),
-    .host_clk_pad (1'b0),
-    .rst_n        (rst_n),
-    .test_mode    (1'b0),
-    .core_rst_n   (core_rst_n),
-    .tx_clk2x     (tx_clk2x),
-    .tx_toggle_clk(tx_toggle_clk),
-    .tx_rst_n     (tx_rst_n),
-    .host_clk     (host_clk)
+    .core_clk       (core_clk),
+    .host_clk_pad   (1'b0),
+    .rst_n          (rst_n),
+    .test_mode      (1'b0),
+    .core_rst_n     (core_rst_n),
+    .tx_clk2x       (tx_clk2x),
+    .tx_toggle_clk  (tx_toggle_clk),
+    .tx_rst_n       (tx_rst_n),
+    .tx_toggle_rst_n(tx_toggle_rst_n),
+    .host_clk       (host_clk)
   );
 
   evcat_record_queue u_queue (
@@ -61,17 +63,18 @@ module evcat_chip_output_tb;
   );
 
   evcat_host_tx u_tx (
-    .tx_clk2x   (tx_clk2x),
-    .toggle_clk (tx_toggle_clk),
-    .rst_n      (tx_rst_n),
-    .scan_en    (1'b0),
-    .clear      (clear),
-    .hold       (hold),
-    .hold_full  (hold_full),
-    .take_toggle(take_toggle),
-    .tx_clk     (tx_clk),
-    .tx_data    (tx_data),
-    .tx_frame   (tx_frame)
+    .tx_clk2x    (tx_clk2x),
+    .toggle_clk  (tx_toggle_clk),
+    .rst_n       (tx_rst_n),
+    .toggle_rst_n(tx_toggle_rst_n),
+    .scan_en     (1'b0),
+    .clear       (clear),
+    .hold        (hold),
+    .hold_full   (hold_full),
+    .take_toggle (take_toggle),
+    .tx_clk      (tx_clk),
+    .tx_data     (tx_data),
+    .tx_frame    (tx_frame)
   );
 
   always #3.2 core_clk = ~core_clk;

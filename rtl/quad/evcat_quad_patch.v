@@ -1,9 +1,10 @@
 // Patch registers of one engine
 //
 // Only the 57 pixels that the circles and the 5 x 5 use are kept, 15-bit
-// timestamps without polarity. Each pixel loads from the class bus in the
-// cycle its word arrives from the bank pins, which depends on the column
-// phase x mod 4, and a word that was not read arrives as zero. In cycle 9 the
+// timestamps without polarity. The class bus arrives with its lanes turned
+// so that pixel dx always sits in lane dx mod 4. Its word is then one of two,
+// picked by the column phase x mod 4, and the pixel loads in the cycle that
+// word arrives. A word that was not read arrives as zero. In cycle 9 the
 // hazard forward overwrites the one pixel of the previous event.
 module evcat_quad_patch (
     input  wire             clk,
@@ -49,21 +50,16 @@ module evcat_quad_patch (
         end
     endfunction
 
-    // class bus position of pixel dx at column phase q: class, lane, cycle
-    function [10:0] source;
-        input integer dx;
+    // Class and load cycle of word dw in row dy
+    function [6:0] source;
         input integer dy;
-        input integer q;
-        integer dw;
-        integer lane;
+        input integer dw;
         integer k;
         integer cycle;
         begin
-            dw = (dx + q + 4) / 4 - 1;
-            lane = (dx + q + 4) % 4;
             k = (dy + dw) & 3;
             cycle = read_cycle(dy, dw) + 2;
-            source = {k[1:0], lane[1:0], 2'd0, cycle[4:0]};
+            source = {k[1:0], cycle[4:0]};
         end
     endfunction
 
@@ -77,38 +73,25 @@ module evcat_quad_patch (
                 localparam integer INDEX = 9 * row + column;
 
                 if (DX >= -extent(DY) && DX <= extent(DY)) begin : g_pixel
-                    localparam [10:0] SOURCE0 = source(DX, DY, 0);
-                    localparam [10:0] SOURCE1 = source(DX, DY, 1);
-                    localparam [10:0] SOURCE2 = source(DX, DY, 2);
-                    localparam [10:0] SOURCE3 = source(DX, DY, 3);
+                    // The word left of x holds dx at low phases, the next
+                    // word from phase 4 - (dx mod 4) on.
+                    localparam integer LANE = (DX + 4) % 4;
+                    localparam integer WORD = (DX + 4) / 4 - 1;
+                    localparam [6:0] LOW = source(DY, WORD);
+                    localparam [6:0] HIGH = source(DY, WORD + 1);
+                    localparam [2:0] FIRST_HIGH = 4 - LANE;
                     localparam [3:0] OFFSET_X = DX;
                     localparam [3:0] OFFSET_Y = DY;
 
                     reg  [14:0] pixel;
-                    reg  [14:0] arriving;
-                    reg         load;
+                    wire        high;
+                    wire [14:0] arriving;
+                    wire        load;
                     wire        hit;
 
-                    always @* begin
-                        case (column_phase)
-                            2'd0: begin
-                                arriving = class_stamp[60*SOURCE0[10:9] + 15*SOURCE0[8:7] +: 15];
-                                load = (phase == SOURCE0[4:0]);
-                            end
-                            2'd1: begin
-                                arriving = class_stamp[60*SOURCE1[10:9] + 15*SOURCE1[8:7] +: 15];
-                                load = (phase == SOURCE1[4:0]);
-                            end
-                            2'd2: begin
-                                arriving = class_stamp[60*SOURCE2[10:9] + 15*SOURCE2[8:7] +: 15];
-                                load = (phase == SOURCE2[4:0]);
-                            end
-                            default: begin
-                                arriving = class_stamp[60*SOURCE3[10:9] + 15*SOURCE3[8:7] +: 15];
-                                load = (phase == SOURCE3[4:0]);
-                            end
-                        endcase
-                    end
+                    assign high = ({1'b0, column_phase} >= FIRST_HIGH);
+                    assign arriving = high ? class_stamp[60*HIGH[6:5] + 15*LANE +: 15] : class_stamp[60*LOW[6:5] + 15*LANE +: 15];
+                    assign load = high ? (phase == HIGH[4:0]) : (phase == LOW[4:0]);
 
                     assign hit = forward & (phase == 5'd9) & (forward_dx == OFFSET_X) & (forward_dy == OFFSET_Y);
 

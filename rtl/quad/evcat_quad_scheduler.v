@@ -8,6 +8,8 @@
 // outside the quadrant. Every slot left over goes to that bank's scrubber.
 // The surface is written whole before the first admission and again after
 // each lane reset, and the bank controls are registered at the macro pins.
+// Reads are planned a cycle before their decision, those of cycle 1 when
+// the event enters the input register, to keep the grant path short.
 module evcat_quad_scheduler #(
     parameter ENGINES = 2
 ) (
@@ -62,86 +64,6 @@ module evcat_quad_scheduler #(
     // read data by class, timestamps only
     output wire [4*60-1:0]        class_stamp
 );
-
-    // Rows that class k reads, one per frame cycle. Code dy + 4 in 4 bits,
-    // 15 where the class has no row, cycle 1 in the lowest field.
-    function [27:0] class_rows;
-        input integer k;
-        integer dy;
-        integer cycle;
-        begin
-            class_rows = {7{4'd15}};
-            cycle = 0;
-            for (dy = -4; dy <= 4; dy = dy + 1) begin
-                if (((k - dy) & 3) != 2) begin
-                    class_rows[4*cycle +: 4] = dy + 4;
-                    cycle = cycle + 1;
-                end
-            end
-        end
-    endfunction
-
-    // Words of a row that the circles or the 5 x 5 use, by column phase:
-    // bit q set when the word is read for an event with x mod 4 = q.
-    function [3:0] word_used;
-        input integer dy;
-        input integer dw;
-        integer extent;
-        integer q;
-        begin
-            if (dy < -3 || dy > 3)
-                extent = 1;
-            else if (dy < -2 || dy > 2)
-                extent = 2;
-            else if (dy < -1 || dy > 1)
-                extent = 3;
-            else
-                extent = 4;
-            for (q = 0; q < 4; q = q + 1) begin
-                if (dw == 0)
-                    word_used[q] = 1'b1;
-                else if (dw < 0)
-                    word_used[q] = (extent >= q + 1);
-                else
-                    word_used[q] = (extent >= 4 - q);
-            end
-        end
-    endfunction
-
-    // word offset of class k in row dy
-    function integer class_word;
-        input integer k;
-        input integer dy;
-        begin
-            case ((k - dy) & 3)
-                1:       class_word = 1;
-                3:       class_word = -1;
-                default: class_word = 0;
-            endcase
-        end
-    endfunction
-
-    // Per class and cycle 1 to 7: present, dy, dw and the use bits by phase
-    function [11*7-1:0] slot_table;
-        input integer k;
-        reg [27:0] rows;
-        integer cycle;
-        integer dy;
-        integer dw;
-        reg [3:0] used;
-        begin
-            rows = class_rows(k);
-            slot_table = {11*7{1'b0}};
-            for (cycle = 0; cycle < 7; cycle = cycle + 1) begin
-                if (rows[4*cycle +: 4] != 4'd15) begin
-                    dy = rows[4*cycle +: 4] - 4;
-                    dw = class_word(k, dy);
-                    used = word_used(dy, dw);
-                    slot_table[11*cycle +: 11] = {1'b1, dy[3:0], dw[1:0], used};
-                end
-            end
-        end
-    endfunction
 
     localparam [1:0] SURFACE_WAIT = 2'd0;
     localparam [1:0] SURFACE_INIT = 2'd1;
@@ -231,12 +153,29 @@ module evcat_quad_scheduler #(
         end
     end
 
+    // reads of cycle 1, planned as the event is taken
+    wire [3:0]     first_read_next;
+    wire [4*8-1:0] first_addr_next;
+    reg  [3:0]     first_read;
+    reg  [4*8-1:0] first_addr;
+
+    evcat_quad_reads u_first_reads (
+        .go       (1'b1),
+        .cycle    (3'd1),
+        .x        (event_x),
+        .y        (event_y),
+        .bank_read(first_read_next),
+        .bank_addr(first_addr_next)
+    );
+
     always @(posedge clk) begin
         if (event_take) begin
             input_x <= event_x;
             input_y <= event_y;
             input_t <= event_t;
             input_pol <= event_pol;
+            first_read <= first_read_next;
+            first_addr <= first_addr_next;
         end
         if (admit) begin
             last_x <= input_x;
@@ -289,41 +228,45 @@ module evcat_quad_scheduler #(
             read_t <= input_t;
     end
 
-    // Decisions are made one cycle ahead of the bank access. The reads of
-    // cycle 1 are decided in the admission cycle from the input register.
-    wire       read_go;
-    wire [2:0] read_cycle;
+    // reading event
     wire [5:0] source_x;
     wire [5:0] source_y;
     wire [1:0] source_bank;
 
-    assign read_go = admit | ((read_phase != 3'd0) & (read_phase != 3'd7));
-    assign read_cycle = admit ? 3'd1 : read_phase + 3'd1;
     assign source_x = admit ? input_x : read_x;
     assign source_y = admit ? input_y : read_y;
     assign source_bank = source_y[1:0] + source_x[3:2];
 
-    // reads by class
-    wire [3:0]   class_read;
-    wire [4*8-1:0] class_addr;
+    // reads of cycles 2 to 7, planned two cycles ahead of the access
+    wire           plan_go;
+    wire [2:0]     plan_cycle;
+    wire [3:0]     plan_read_next;
+    wire [4*8-1:0] plan_addr_next;
+    reg  [3:0]     plan_read;
+    reg  [4*8-1:0] plan_addr;
 
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : g_class
-            localparam [11*7-1:0] TABLE = slot_table(g);
+    assign plan_go = admit | ((read_phase != 3'd0) & (read_phase <= 3'd5));
+    assign plan_cycle = admit ? 3'd2 : read_phase + 3'd2;
 
-            wire [10:0] slot;
-            wire [7:0]  row;
-            wire [5:0]  word;
-            wire [3:0]  used;
+    evcat_quad_reads u_next_reads (
+        .go       (plan_go),
+        .cycle    (plan_cycle),
+        .x        (source_x),
+        .y        (source_y),
+        .bank_read(plan_read_next),
+        .bank_addr(plan_addr_next)
+    );
 
-            assign slot = TABLE[11*(read_cycle - 3'd1) +: 11];
-            assign used = slot[3:0];
-            assign row = {2'b00, source_y} + {{4{slot[9]}}, slot[9:6]};
-            assign word = {2'b00, source_x[5:2]} + {{4{slot[5]}}, slot[5:4]};
-            assign class_read[g] = read_go & slot[10] & used[source_x[1:0]] & (row[7:6] == 2'b00) & (word[5:4] == 2'b00);
-            assign class_addr[8*g +: 8] = {row[5:0], word[3:2]};
-        end
-    endgenerate
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            plan_read <= 4'd0;
+        else
+            plan_read <= plan_read_next;
+    end
+
+    always @(posedge clk) begin
+        plan_addr <= plan_addr_next;
+    end
 
     // write-back of the engine in cycle 15, for an access in cycle 16
     reg        writeback_go;
@@ -425,8 +368,8 @@ module evcat_quad_scheduler #(
 
     always @* begin
         for (b = 0; b < 4; b = b + 1) begin
-            read_hit[b] = class_read[(b - source_bank) & 3];
-            read_addr[8*b +: 8] = class_addr[8*((b - source_bank) & 3) +: 8];
+            read_hit[b] = plan_read[b] | (admit & first_read[b]);
+            read_addr[8*b +: 8] = admit ? first_addr[8*b +: 8] : plan_addr[8*b +: 8];
             writeback_hit[b] = writeback_go & (writeback_bank == b);
             scrub_grant[b] = surface_ready & ~lane_reset & scrub_request[b] & ~read_hit[b] & ~writeback_hit[b];
         end
@@ -487,24 +430,36 @@ module evcat_quad_scheduler #(
         end
     end
 
-    // read data by class
+    // Read data by class, aligned at the bank pins: class k comes from bank
+    // (b0 + k) mod 4, and its lanes are turned by the column phase so that
+    // lane j holds the pixel with dx mod 4 = j.
     reg [1:0] data_bank_access;
     reg [1:0] data_bank_out;
     reg [1:0] data_bank;
+    reg [1:0] data_phase_access;
+    reg [1:0] data_phase_out;
+    reg [1:0] data_phase;
 
     always @(posedge clk) begin
         data_bank_access <= source_bank;
         data_bank_out <= data_bank_access;
         data_bank <= data_bank_out;
+        data_phase_access <= source_x[1:0];
+        data_phase_out <= data_phase_access;
+        data_phase <= data_phase_out;
     end
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_bus
-            wire [1:0]  bank;
-            wire [63:0] word;
+            wire [1:0]   bank;
+            wire [63:0]  word;
+            wire [119:0] stamps;
+            wire [119:0] turned;
             assign bank = data_bank + g;
             assign word = bank_data[64*bank +: 64] & {64{bank_data_event[bank]}};
-            assign class_stamp[60*g +: 60] = {word[63:49], word[47:33], word[31:17], word[15:1]};
+            assign stamps = {2{word[63:49], word[47:33], word[31:17], word[15:1]}};
+            assign turned = stamps >> (15 * data_phase);
+            assign class_stamp[60*g +: 60] = turned[59:0];
         end
     endgenerate
 

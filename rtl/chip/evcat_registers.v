@@ -1,10 +1,9 @@
 // Chip registers, counters and the partition configuration ports
 //
-// Host requests are served one at a time in the order they arrive. A write
-// takes effect in the cycle after it is taken. A read captures its data five
-// cycles after it is taken, which covers the partition read latency, and
-// becomes a pending reply until the record queue has written it. Only one
-// reply is pending at a time, so a read waits while another one is.
+// Host requests are served one at a time in arrival order. A read captures
+// its data five cycles after it is taken, which covers the partition read
+// latency, and then waits as the one pending reply until the record queue
+// has written it.
 module evcat_registers (
     input  wire           clk,
     input  wire           rst_n,

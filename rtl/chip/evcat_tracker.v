@@ -1,14 +1,12 @@
 // Corner tracker: 64 tracks, nearest match within TRACK_RADIUS
 //
-// A corner enters in a cycle with ready high, so entries are always an even
-// number of cycles apart, and its record leaves six cycles later. Stage 1
-// forms an 8-bit match key per track from the position registers, stage 2
-// reduces the keys to four, stage 3 picks the winner or a free or replaced
-// track, and stage 4 writes the position. Stage 1 of one corner runs before
-// the position write of the corner just ahead, so stage 2 masks that track
-// and offers it again at its new position. The flows live in the track SRAM
-// and are updated read-modify-write, reads in odd and writes in even cycles
-// after entry, with a bypass for the same track in consecutive slots.
+// A corner enters in a cycle with ready high, one every other cycle, and
+// its record leaves six cycles later. Stages 1 to 3 form a match key per
+// track, reduce the keys and pick a matching, free or replaced track, and
+// stage 4 writes the position. Because stage 1 runs before the position
+// write of the corner just ahead, stage 2 masks that track and offers it
+// again at its new position. The flows are updated read-modify-write in
+// the track SRAM, with a bypass for the same track in consecutive slots.
 module evcat_tracker (
     input  wire        clk,
     input  wire        rst_n,
@@ -102,113 +100,113 @@ module evcat_tracker (
     assign ready = ~phase;
 
     // Stage 0: corner registered
-    reg        s0_valid;
-    reg        s0_reply;
-    reg [6:0]  s0_x;
-    reg [6:0]  s0_y;
-    reg [14:0] s0_t;
-    reg        s0_pol;
-    reg [12:0] s0_flow_x;
-    reg [12:0] s0_flow_y;
-    reg [6:0]  s0_radius;
+    reg        stage0_valid;
+    reg        stage0_reply;
+    reg [6:0]  stage0_x;
+    reg [6:0]  stage0_y;
+    reg [14:0] stage0_t;
+    reg        stage0_pol;
+    reg [12:0] stage0_flow_x;
+    reg [12:0] stage0_flow_y;
+    reg [6:0]  stage0_radius;
 
     // Four copies of the corner position and radius, one per quarter of the
     // tracks, so that stage 1 does not wait for a 64-way buffer tree.
-    reg [4*7-1:0] s0_x_copy;
-    reg [4*7-1:0] s0_y_copy;
-    reg [4*7-1:0] s0_radius_copy;
+    reg [4*7-1:0] stage0_x_copy;
+    reg [4*7-1:0] stage0_y_copy;
+    reg [4*7-1:0] stage0_radius_copy;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s0_x_copy <= 28'd0;
-            s0_y_copy <= 28'd0;
-            s0_radius_copy <= 28'd0;
+            stage0_x_copy <= 28'd0;
+            stage0_y_copy <= 28'd0;
+            stage0_radius_copy <= 28'd0;
         end else if (in_valid & ready) begin
-            s0_x_copy <= {4{in_x}};
-            s0_y_copy <= {4{in_y}};
-            s0_radius_copy <= {4{radius}};
+            stage0_x_copy <= {4{in_x}};
+            stage0_y_copy <= {4{in_y}};
+            stage0_radius_copy <= {4{radius}};
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s0_valid <= 1'b0;
-            s0_reply <= 1'b0;
-            s0_x <= 7'd0;
-            s0_y <= 7'd0;
-            s0_t <= 15'd0;
-            s0_pol <= 1'b0;
-            s0_flow_x <= 13'd0;
-            s0_flow_y <= 13'd0;
-            s0_radius <= 7'd0;
+            stage0_valid <= 1'b0;
+            stage0_reply <= 1'b0;
+            stage0_x <= 7'd0;
+            stage0_y <= 7'd0;
+            stage0_t <= 15'd0;
+            stage0_pol <= 1'b0;
+            stage0_flow_x <= 13'd0;
+            stage0_flow_y <= 13'd0;
+            stage0_radius <= 7'd0;
         end else begin
-            s0_valid <= in_valid & ready;
-            s0_reply <= in_reply_slot & ready;
+            stage0_valid <= in_valid & ready;
+            stage0_reply <= in_reply_slot & ready;
             if (in_valid & ready) begin
-                s0_x <= in_x;
-                s0_y <= in_y;
-                s0_t <= in_t;
-                s0_pol <= in_pol;
-                s0_flow_x <= in_flow_x;
-                s0_flow_y <= in_flow_y;
-                s0_radius <= radius;
+                stage0_x <= in_x;
+                stage0_y <= in_y;
+                stage0_t <= in_t;
+                stage0_pol <= in_pol;
+                stage0_flow_x <= in_flow_x;
+                stage0_flow_y <= in_flow_y;
+                stage0_radius <= radius;
             end
         end
     end
 
     // Stage 1: a key per track
-    reg [8*TRACKS-1:0] s1_keys;
-    reg        s1_valid;
-    reg        s1_reply;
-    reg [6:0]  s1_x;
-    reg [6:0]  s1_y;
-    reg [14:0] s1_t;
-    reg        s1_pol;
-    reg [12:0] s1_flow_x;
-    reg [12:0] s1_flow_y;
-    reg [6:0]  s1_radius;
+    reg [8*TRACKS-1:0] stage1_keys;
+    reg        stage1_valid;
+    reg        stage1_reply;
+    reg [6:0]  stage1_x;
+    reg [6:0]  stage1_y;
+    reg [14:0] stage1_t;
+    reg        stage1_pol;
+    reg [12:0] stage1_flow_x;
+    reg [12:0] stage1_flow_y;
+    reg [6:0]  stage1_radius;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s1_keys <= {TRACKS{NO_MATCH}};
-            s1_valid <= 1'b0;
-            s1_reply <= 1'b0;
-            s1_x <= 7'd0;
-            s1_y <= 7'd0;
-            s1_t <= 15'd0;
-            s1_pol <= 1'b0;
-            s1_flow_x <= 13'd0;
-            s1_flow_y <= 13'd0;
-            s1_radius <= 7'd0;
+            stage1_keys <= {TRACKS{NO_MATCH}};
+            stage1_valid <= 1'b0;
+            stage1_reply <= 1'b0;
+            stage1_x <= 7'd0;
+            stage1_y <= 7'd0;
+            stage1_t <= 15'd0;
+            stage1_pol <= 1'b0;
+            stage1_flow_x <= 13'd0;
+            stage1_flow_y <= 13'd0;
+            stage1_radius <= 7'd0;
         end else begin
             for (i = 0; i < TRACKS; i = i + 1)
-                s1_keys[8*i +: 8] <= match_key(track_x[i], track_y[i], s0_x_copy[7*(i/16) +: 7],
-                                               s0_y_copy[7*(i/16) +: 7], s0_radius_copy[7*(i/16) +: 7],
+                stage1_keys[8*i +: 8] <= match_key(track_x[i], track_y[i], stage0_x_copy[7*(i/16) +: 7],
+                                               stage0_y_copy[7*(i/16) +: 7], stage0_radius_copy[7*(i/16) +: 7],
                                                track_valid[i]);
-            s1_valid <= s0_valid;
-            s1_reply <= s0_reply;
-            s1_x <= s0_x;
-            s1_y <= s0_y;
-            s1_t <= s0_t;
-            s1_pol <= s0_pol;
-            s1_flow_x <= s0_flow_x;
-            s1_flow_y <= s0_flow_y;
-            s1_radius <= s0_radius;
+            stage1_valid <= stage0_valid;
+            stage1_reply <= stage0_reply;
+            stage1_x <= stage0_x;
+            stage1_y <= stage0_y;
+            stage1_t <= stage0_t;
+            stage1_pol <= stage0_pol;
+            stage1_flow_x <= stage0_flow_x;
+            stage1_flow_y <= stage0_flow_y;
+            stage1_radius <= stage0_radius;
         end
     end
 
     // Stage 3 registers, declared here for the mask in stage 2
-    reg              s3_valid;
-    reg              s3_reply;
-    reg              s3_match;
-    reg [5:0]        s3_track;
-    reg [TRACKS-1:0] s3_select;      // one-hot, empty without a corner
-    reg [6:0]        s3_x;
-    reg [6:0]        s3_y;
-    reg [14:0]       s3_t;
-    reg              s3_pol;
-    reg [12:0]       s3_flow_x;
-    reg [12:0]       s3_flow_y;
+    reg              stage3_valid;
+    reg              stage3_reply;
+    reg              stage3_match;
+    reg [5:0]        stage3_track;
+    reg [TRACKS-1:0] stage3_select;      // one-hot, empty without a corner
+    reg [6:0]        stage3_x;
+    reg [6:0]        stage3_y;
+    reg [14:0]       stage3_t;
+    reg              stage3_pol;
+    reg [12:0]       stage3_flow_x;
+    reg [12:0]       stage3_flow_y;
 
     // Stage 2: mask the track taken by the corner ahead, reduce 64 keys to 4
     reg [8*TRACKS-1:0] masked_keys;
@@ -220,9 +218,9 @@ module evcat_tracker (
     reg [1:0]          sub_pick;
 
     always @(*) begin
-        masked_keys = s1_keys;
+        masked_keys = stage1_keys;
         for (i = 0; i < TRACKS; i = i + 1) begin
-            if (s3_select[i])
+            if (stage3_select[i])
                 masked_keys[8*i +: 8] = NO_MATCH;
         end
         for (i = 0; i < 16; i = i + 1) begin
@@ -238,46 +236,46 @@ module evcat_tracker (
         end
     end
 
-    reg [8*4-1:0] s2_keys;
-    reg [6*4-1:0] s2_index;
-    reg [7:0]     s2_moved_key;
-    reg [5:0]     s2_moved_track;
-    reg           s2_valid;
-    reg           s2_reply;
-    reg [6:0]     s2_x;
-    reg [6:0]     s2_y;
-    reg [14:0]    s2_t;
-    reg           s2_pol;
-    reg [12:0]    s2_flow_x;
-    reg [12:0]    s2_flow_y;
+    reg [8*4-1:0] stage2_keys;
+    reg [6*4-1:0] stage2_index;
+    reg [7:0]     stage2_moved_key;
+    reg [5:0]     stage2_moved_track;
+    reg           stage2_valid;
+    reg           stage2_reply;
+    reg [6:0]     stage2_x;
+    reg [6:0]     stage2_y;
+    reg [14:0]    stage2_t;
+    reg           stage2_pol;
+    reg [12:0]    stage2_flow_x;
+    reg [12:0]    stage2_flow_y;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s2_keys <= {4{NO_MATCH}};
-            s2_index <= 24'd0;
-            s2_moved_key <= NO_MATCH;
-            s2_moved_track <= 6'd0;
-            s2_valid <= 1'b0;
-            s2_reply <= 1'b0;
-            s2_x <= 7'd0;
-            s2_y <= 7'd0;
-            s2_t <= 15'd0;
-            s2_pol <= 1'b0;
-            s2_flow_x <= 13'd0;
-            s2_flow_y <= 13'd0;
+            stage2_keys <= {4{NO_MATCH}};
+            stage2_index <= 24'd0;
+            stage2_moved_key <= NO_MATCH;
+            stage2_moved_track <= 6'd0;
+            stage2_valid <= 1'b0;
+            stage2_reply <= 1'b0;
+            stage2_x <= 7'd0;
+            stage2_y <= 7'd0;
+            stage2_t <= 15'd0;
+            stage2_pol <= 1'b0;
+            stage2_flow_x <= 13'd0;
+            stage2_flow_y <= 13'd0;
         end else begin
-            s2_keys <= quarter_keys;
-            s2_index <= quarter_index;
-            s2_moved_key <= match_key(s3_x, s3_y, s1_x, s1_y, s1_radius, s3_valid);
-            s2_moved_track <= s3_track;
-            s2_valid <= s1_valid;
-            s2_reply <= s1_reply;
-            s2_x <= s1_x;
-            s2_y <= s1_y;
-            s2_t <= s1_t;
-            s2_pol <= s1_pol;
-            s2_flow_x <= s1_flow_x;
-            s2_flow_y <= s1_flow_y;
+            stage2_keys <= quarter_keys;
+            stage2_index <= quarter_index;
+            stage2_moved_key <= match_key(stage3_x, stage3_y, stage1_x, stage1_y, stage1_radius, stage3_valid);
+            stage2_moved_track <= stage3_track;
+            stage2_valid <= stage1_valid;
+            stage2_reply <= stage1_reply;
+            stage2_x <= stage1_x;
+            stage2_y <= stage1_y;
+            stage2_t <= stage1_t;
+            stage2_pol <= stage1_pol;
+            stage2_flow_x <= stage1_flow_x;
+            stage2_flow_y <= stage1_flow_y;
         end
     end
 
@@ -294,12 +292,12 @@ module evcat_tracker (
     reg [TRACKS-1:0] chosen_select;
 
     always @(*) begin
-        final_pick = pick4(s2_keys);
-        tree_key = s2_keys[8*final_pick +: 8];
-        tree_index = s2_index[6*final_pick +: 6];
-        moved_wins = (s2_moved_key < tree_key) || (s2_moved_key == tree_key && s2_moved_track < tree_index);
-        match = moved_wins ? ~s2_moved_key[7] : ~tree_key[7];
-        match_track = moved_wins ? s2_moved_track : tree_index;
+        final_pick = pick4(stage2_keys);
+        tree_key = stage2_keys[8*final_pick +: 8];
+        tree_index = stage2_index[6*final_pick +: 6];
+        moved_wins = (stage2_moved_key < tree_key) || (stage2_moved_key == tree_key && stage2_moved_track < tree_index);
+        match = moved_wins ? ~stage2_moved_key[7] : ~tree_key[7];
+        match_track = moved_wins ? stage2_moved_track : tree_index;
 
         free_found = 1'b0;
         free_track = 6'd0;
@@ -322,31 +320,31 @@ module evcat_tracker (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s3_valid <= 1'b0;
-            s3_reply <= 1'b0;
-            s3_match <= 1'b0;
-            s3_track <= 6'd0;
-            s3_select <= {TRACKS{1'b0}};
-            s3_x <= 7'd0;
-            s3_y <= 7'd0;
-            s3_t <= 15'd0;
-            s3_pol <= 1'b0;
-            s3_flow_x <= 13'd0;
-            s3_flow_y <= 13'd0;
+            stage3_valid <= 1'b0;
+            stage3_reply <= 1'b0;
+            stage3_match <= 1'b0;
+            stage3_track <= 6'd0;
+            stage3_select <= {TRACKS{1'b0}};
+            stage3_x <= 7'd0;
+            stage3_y <= 7'd0;
+            stage3_t <= 15'd0;
+            stage3_pol <= 1'b0;
+            stage3_flow_x <= 13'd0;
+            stage3_flow_y <= 13'd0;
             replace_pointer <= 6'd0;
         end else begin
-            s3_valid <= s2_valid;
-            s3_reply <= s2_reply;
-            s3_match <= match;
-            s3_track <= chosen_track;
-            s3_select <= s2_valid ? chosen_select : {TRACKS{1'b0}};
-            s3_x <= s2_x;
-            s3_y <= s2_y;
-            s3_t <= s2_t;
-            s3_pol <= s2_pol;
-            s3_flow_x <= s2_flow_x;
-            s3_flow_y <= s2_flow_y;
-            if (s2_valid && !match && !free_found)
+            stage3_valid <= stage2_valid;
+            stage3_reply <= stage2_reply;
+            stage3_match <= match;
+            stage3_track <= chosen_track;
+            stage3_select <= stage2_valid ? chosen_select : {TRACKS{1'b0}};
+            stage3_x <= stage2_x;
+            stage3_y <= stage2_y;
+            stage3_t <= stage2_t;
+            stage3_pol <= stage2_pol;
+            stage3_flow_x <= stage2_flow_x;
+            stage3_flow_y <= stage2_flow_y;
+            if (stage2_valid && !match && !free_found)
                 replace_pointer <= replace_pointer + 6'd1;
         end
     end
@@ -361,91 +359,91 @@ module evcat_tracker (
             end
         end else begin
             for (i = 0; i < TRACKS; i = i + 1) begin
-                if (s3_select[i]) begin
+                if (stage3_select[i]) begin
                     track_valid[i] <= 1'b1;
-                    track_x[i] <= s3_x;
-                    track_y[i] <= s3_y;
+                    track_x[i] <= stage3_x;
+                    track_y[i] <= stage3_y;
                 end
             end
         end
     end
 
-    reg        s4_valid;
-    reg        s4_reply;
-    reg        s4_match;
-    reg [5:0]  s4_track;
-    reg [6:0]  s4_x;
-    reg [6:0]  s4_y;
-    reg [14:0] s4_t;
-    reg        s4_pol;
-    reg [12:0] s4_flow_x;
-    reg [12:0] s4_flow_y;
+    reg        stage4_valid;
+    reg        stage4_reply;
+    reg        stage4_match;
+    reg [5:0]  stage4_track;
+    reg [6:0]  stage4_x;
+    reg [6:0]  stage4_y;
+    reg [14:0] stage4_t;
+    reg        stage4_pol;
+    reg [12:0] stage4_flow_x;
+    reg [12:0] stage4_flow_y;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s4_valid <= 1'b0;
-            s4_reply <= 1'b0;
-            s4_match <= 1'b0;
-            s4_track <= 6'd0;
-            s4_x <= 7'd0;
-            s4_y <= 7'd0;
-            s4_t <= 15'd0;
-            s4_pol <= 1'b0;
-            s4_flow_x <= 13'd0;
-            s4_flow_y <= 13'd0;
+            stage4_valid <= 1'b0;
+            stage4_reply <= 1'b0;
+            stage4_match <= 1'b0;
+            stage4_track <= 6'd0;
+            stage4_x <= 7'd0;
+            stage4_y <= 7'd0;
+            stage4_t <= 15'd0;
+            stage4_pol <= 1'b0;
+            stage4_flow_x <= 13'd0;
+            stage4_flow_y <= 13'd0;
         end else begin
-            s4_valid <= s3_valid;
-            s4_reply <= s3_reply;
-            s4_match <= s3_match;
-            s4_track <= s3_track;
-            s4_x <= s3_x;
-            s4_y <= s3_y;
-            s4_t <= s3_t;
-            s4_pol <= s3_pol;
-            s4_flow_x <= s3_flow_x;
-            s4_flow_y <= s3_flow_y;
+            stage4_valid <= stage3_valid;
+            stage4_reply <= stage3_reply;
+            stage4_match <= stage3_match;
+            stage4_track <= stage3_track;
+            stage4_x <= stage3_x;
+            stage4_y <= stage3_y;
+            stage4_t <= stage3_t;
+            stage4_pol <= stage3_pol;
+            stage4_flow_x <= stage3_flow_x;
+            stage4_flow_y <= stage3_flow_y;
         end
     end
 
     // Stage 5: SRAM read data straight into a register
     wire [63:0] flow_rdata;
-    reg  [25:0] s5_stored_flow;
-    reg         s5_valid;
-    reg         s5_reply;
-    reg         s5_match;
-    reg  [5:0]  s5_track;
-    reg  [6:0]  s5_x;
-    reg  [6:0]  s5_y;
-    reg  [14:0] s5_t;
-    reg         s5_pol;
-    reg  [12:0] s5_flow_x;
-    reg  [12:0] s5_flow_y;
+    reg  [25:0] stage5_stored_flow;
+    reg         stage5_valid;
+    reg         stage5_reply;
+    reg         stage5_match;
+    reg  [5:0]  stage5_track;
+    reg  [6:0]  stage5_x;
+    reg  [6:0]  stage5_y;
+    reg  [14:0] stage5_t;
+    reg         stage5_pol;
+    reg  [12:0] stage5_flow_x;
+    reg  [12:0] stage5_flow_y;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s5_stored_flow <= 26'd0;
-            s5_valid <= 1'b0;
-            s5_reply <= 1'b0;
-            s5_match <= 1'b0;
-            s5_track <= 6'd0;
-            s5_x <= 7'd0;
-            s5_y <= 7'd0;
-            s5_t <= 15'd0;
-            s5_pol <= 1'b0;
-            s5_flow_x <= 13'd0;
-            s5_flow_y <= 13'd0;
+            stage5_stored_flow <= 26'd0;
+            stage5_valid <= 1'b0;
+            stage5_reply <= 1'b0;
+            stage5_match <= 1'b0;
+            stage5_track <= 6'd0;
+            stage5_x <= 7'd0;
+            stage5_y <= 7'd0;
+            stage5_t <= 15'd0;
+            stage5_pol <= 1'b0;
+            stage5_flow_x <= 13'd0;
+            stage5_flow_y <= 13'd0;
         end else begin
-            s5_stored_flow <= flow_rdata[25:0];
-            s5_valid <= s4_valid;
-            s5_reply <= s4_reply;
-            s5_match <= s4_match;
-            s5_track <= s4_track;
-            s5_x <= s4_x;
-            s5_y <= s4_y;
-            s5_t <= s4_t;
-            s5_pol <= s4_pol;
-            s5_flow_x <= s4_flow_x;
-            s5_flow_y <= s4_flow_y;
+            stage5_stored_flow <= flow_rdata[25:0];
+            stage5_valid <= stage4_valid;
+            stage5_reply <= stage4_reply;
+            stage5_match <= stage4_match;
+            stage5_track <= stage4_track;
+            stage5_x <= stage4_x;
+            stage5_y <= stage4_y;
+            stage5_t <= stage4_t;
+            stage5_pol <= stage4_pol;
+            stage5_flow_x <= stage4_flow_x;
+            stage5_flow_y <= stage4_flow_y;
         end
     end
 
@@ -460,52 +458,52 @@ module evcat_tracker (
     reg  [12:0] new_flow_y;
 
     always @(*) begin
-        if (last_valid && last_track == s5_track)
+        if (last_valid && last_track == stage5_track)
             old_flow = last_flow;
         else
-            old_flow = s5_stored_flow;
-        sum_x = {old_flow[25], old_flow[25:13]} + {s5_flow_x[12], s5_flow_x};
-        sum_y = {old_flow[12], old_flow[12:0]} + {s5_flow_y[12], s5_flow_y};
-        if (s5_match) begin
+            old_flow = stage5_stored_flow;
+        sum_x = {old_flow[25], old_flow[25:13]} + {stage5_flow_x[12], stage5_flow_x};
+        sum_y = {old_flow[12], old_flow[12:0]} + {stage5_flow_y[12], stage5_flow_y};
+        if (stage5_match) begin
             new_flow_x = sum_x[13:1];
             new_flow_y = sum_y[13:1];
         end else begin
-            new_flow_x = s5_flow_x;
-            new_flow_y = s5_flow_y;
+            new_flow_x = stage5_flow_x;
+            new_flow_y = stage5_flow_y;
         end
     end
 
-    reg        s6_valid;
-    reg [5:0]  s6_track;
+    reg        stage6_valid;
+    reg [5:0]  stage6_track;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_valid <= 1'b0;
             last_track <= 6'd0;
             last_flow <= 26'd0;
-            s6_valid <= 1'b0;
-            s6_track <= 6'd0;
+            stage6_valid <= 1'b0;
+            stage6_track <= 6'd0;
             out_valid <= 1'b0;
             out_reply_slot <= 1'b0;
             out_record <= 64'd0;
         end else begin
-            s6_valid <= s5_valid;
-            out_valid <= s5_valid;
-            out_reply_slot <= s5_reply;
-            if (s5_valid) begin
+            stage6_valid <= stage5_valid;
+            out_valid <= stage5_valid;
+            out_reply_slot <= stage5_reply;
+            if (stage5_valid) begin
                 last_valid <= 1'b1;
-                last_track <= s5_track;
+                last_track <= stage5_track;
                 last_flow <= {new_flow_x, new_flow_y};
-                s6_track <= s5_track;
-                out_record <= {2'b01, s5_track, s5_x, s5_y, s5_t, s5_pol, new_flow_x, new_flow_y};
+                stage6_track <= stage5_track;
+                out_record <= {2'b01, stage5_track, stage5_x, stage5_y, stage5_t, stage5_pol, new_flow_x, new_flow_y};
             end
         end
     end
 
     // Track flow SRAM
-    wire        flow_read = s3_valid & s3_match;
-    wire        flow_write = s6_valid;
-    wire [5:0]  flow_addr = flow_write ? s6_track : s3_track;
+    wire        flow_read = stage3_valid & stage3_match;
+    wire        flow_write = stage6_valid;
+    wire [5:0]  flow_addr = flow_write ? stage6_track : stage3_track;
 
     evcat_sram_1p_64x64 u_flow_sram (
         .clk   (clk),
@@ -522,7 +520,7 @@ module evcat_tracker (
         if (rst_n) begin
             assert (!(in_valid && !ready))
                 else $error("tracker: corner offered outside an entry slot");
-            assert (!(s0_valid && (in_valid & ready)))
+            assert (!(stage0_valid && (in_valid & ready)))
                 else $error("tracker: two corners within two cycles");
             assert (!(flow_read && flow_write))
                 else $error("tracker: flow read and write in one cycle");

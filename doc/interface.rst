@@ -24,7 +24,8 @@ falling, second cycle     0              word[3:0]
 ========================  =============  =================
 
 A word starts at a rising edge with ``lane_frame`` high after a cycle in
-which it was low. ``lane_frame`` stays low while the lane is idle. Words can
+which it was low. ``lane_frame`` is sampled on the rising edges only; its
+value at the falling edge is not used. ``lane_frame`` stays low while the lane is idle. Words can
 follow each other with no idle cycle, one every 40 ns.
 
 Sensor word format
@@ -155,11 +156,22 @@ Age. A pixel's age is (t_event - t_pixel) mod 32,768. A pixel is stale when
 its age is AGE_LIMIT or more, and fresh when its age is less than
 FRESH_WINDOW and less than AGE_LIMIT. The scrubber visits every word of every
 bank over and over in the slots that events leave free, and rewrites each
-stale pixel to the current time minus 16,384, keeping its polarity. It never
-rewrites a pixel that an event wrote after the scrubber read the word. At
-least one slot in every 8 cycles is free on every bank, so a full sweep takes
-at most 4,096 cycles, and a pixel is never left stale for longer than 16,384
-ticks, after which it would look fresh.
+pixel that is stale against the reference time to the reference time minus
+16,384, keeping its polarity. The reference time is the timestamp of the
+oldest event that may still read the surface: the event in its read cycles,
+else the one waiting for admission, else the one the decoder shows, else the
+decoder's current time once no event has been seen for two cycles. A later
+time would let the scrubber restamp a pixel that a waiting event still sees
+as recent. The scrubber never rewrites a pixel that an event wrote after the
+scrubber read the word. At least one slot in every 8 cycles is free on every
+bank, so a full sweep takes at most 4,096 cycles, and a pixel is never left
+stale for longer than 16,384 ticks, after which it would look fresh.
+
+AGE_LIMIT and FRESH_WINDOW are taken by each event at its admission and by
+the scrubber at once. They should be changed while the lane is held in
+reset, because a change while events flow can let the scrubber restamp a
+pixel under the new limit that an event admitted under the old one still
+reads.
 
 Event processing
 ~~~~~~~~~~~~~~~~
@@ -207,9 +219,12 @@ A frame is 8 cycles. Events are admitted only in frame cycle 0. In frame
 cycle 0 every bank is free for the write-back of the event admitted 16
 cycles earlier. In frame cycles 1 to 7 the reads of the patch's words are
 issued: word w + dw of row y + dy (dy = -4 to 4, dw = -1 to 1) goes to bank
-(y + dy + w + dw) mod 4, so each bank gets at most seven. Words that neither
-circle nor the 5 x 5 uses, and clipped words, are not read. A slot with no
-read or write is offered to the scrubber.
+(y + dy + w + dw) mod 4. Words that neither circle nor the 5 x 5 uses, and
+clipped words, are not read. Row y + dy uses columns x - m to x + m, with m =
+1, 2, 3, 4, 4, 4, 3, 2, 1 for dy = -4 to 4, so every column phase x mod 4
+reads 21 words, at most 6 on one bank. A slot with no read or write is
+offered to the scrubber, which therefore finds at least one slot on every
+bank in every frame.
 
 Chip ``evcat_chip``
 -------------------
@@ -293,9 +308,12 @@ modulo 64. The record carries the track's number and its new flow. The
 result is exactly that of taking the corners one after another, however
 close they come.
 
-Merge. Each partition's corner results wait in a queue of four; the merge
-takes them round-robin, one every two cycles, from partition 0 to 3. With a
-partition's queue full a corner is dropped and counted in DROPPED_RECORDS.
+Merge. Each partition's corner results wait in a queue of four. The
+tracker takes one request in every other cycle; in each such slot the merge
+gives it a waiting read reply, or else one corner, searching the partitions
+round-robin from the one after the partition last taken. A corner that finds
+its partition's queue full is dropped and counted in DROPPED_RECORDS, unless
+the queue is popped in that same cycle.
 
 Record queue. 256 words of 32 bits, two words a record. A corner record is
 written only while at least 4 words are free, otherwise it is dropped and
@@ -327,7 +345,9 @@ initial value 0xFFFF, no reflection and no final XOR, taken over the nibbles
 four bits at a time, most significant bit first. Frames are at least one
 ``host_clk`` cycle apart.
 
-A packet is malformed when, in this order of priority:
+A packet is malformed when, in this order of priority (a frame that ends
+before a field is complete fails that field's own check, so a 1-nibble frame
+is HEADER and a 5-nibble frame with a good header is TYPE):
 
 =====  ==========  =======================================================
 Cause  Name        Failing case
@@ -396,8 +416,9 @@ Reset           Clears                              Minimum length       Seen on
 ``rst_n``       everything                          400 ns               \-
 lane reset      lane capture, lane FIFO both sides,  32 core cycles      the FIFO reads empty until both sides are
                 decoder state; surface re-init                           out of reset; admitted events complete
-output reset    record queue, host serializer;      32 core cycles      ``tx_frame`` and ``tx_data`` 0; records
-                records arriving are dropped                             arriving meanwhile counted as dropped
+output reset    record queue, host serializer;      32 core cycles      ``tx_frame`` and ``tx_data`` 0; corners
+                corners arriving are dropped                             arriving meanwhile counted as dropped; a
+                                                                         read reply waits for the release
 break           receiver, host FIFO both sides      256 ``host_clk``    nothing reaches the core; requests already
                                                                          in the FIFO are discarded
 ==============  ==================================  ===================  ==========================================

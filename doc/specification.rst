@@ -78,8 +78,8 @@ synchronizer, and the FIFO reads empty until both are out of reset.
 Partition datapath
 ------------------
 
-Lane capture samples the five lane inputs on both edges of ``lane_clk`` in
-registers at the west pins, assembles 16-bit words and writes them into the
+Lane capture samples the four data inputs on both edges of ``lane_clk``, and
+``lane_frame`` on the rising edge, in registers at the west pins, assembles 16-bit words and writes them into the
 256-word lane FIFO (two-port SRAM, port A on ``lane_clk``, port B on
 ``core_clk``, Gray pointers through two-stage synchronizers). The decoder on
 the core side turns words into events. It decodes header words ahead while
@@ -103,11 +103,27 @@ classes hold 7, 7, 6 and 7 of the 27 words. A frame is 8 cycles: cycle 0
 takes the write-back of the event admitted two frames earlier, which is free
 on every bank, and cycles 1 to 7 take the reads, one per class and cycle.
 
-Only the words that a circle or the 5 x 5 uses are read. Rows y - 3 and
-y + 3 each use two of their three words, and one of the unused ones is always
-in class 0, on the event's own bank. So even when every event lands on one
-bank, that bank has at least one free slot in each frame, and the scrubber
-gets its read and its write on every bank within two frames.
+Only the words that a circle or the 5 x 5 uses are read. Row y + dy uses
+columns x - m to x + m, with m = 1, 2, 3, 4, 4, 4, 3, 2, 1 from dy = -4 to 4,
+so word w is always read, word w - 1 only when m >= q + 1 and word w + 1 only
+when m >= 4 - q, where q = x mod 4. Every phase reads 21 words, 6, 5, 5 and 5
+by class. So even when every event lands on one bank, that bank has at least
+one free slot in each frame, and the scrubber gets its read and its write on
+every bank within two frames. The read order of each class is:
+
+=====  =======  =======  =======  =======  =======  =======  =======
+Class  Cycle 1  Cycle 2  Cycle 3  Cycle 4  Cycle 5  Cycle 6  Cycle 7
+=====  =======  =======  =======  =======  =======  =======  =======
+0      (-4, 0)  (-3,-1)  (-1,+1)  (0, 0)   (1,-1)   (3,+1)   (4, 0)
+1      (-4,+1)  (-3, 0)  (-2,-1)  (0,+1)   (1, 0)   (2,-1)   (4,+1)
+2      (-3,+1)  (-2, 0)  (-1,-1)  (1,+1)   (2, 0)   (3,-1)   \-
+3      (-4,-1)  (-2,+1)  (-1, 0)  (0,-1)   (2,+1)   (3, 0)   (4,-1)
+=====  =======  =======  =======  =======  =======  =======  =======
+
+Entries are (dy, dw); a word that the phase does not need, or that is
+clipped, leaves its slot to the scrubber. A read issued in cycle c has its
+data registered at the bank's pins in cycle c + 2 and in the patch register
+from c + 3.
 
 The scrubber reads a word in a free slot, restamps each pixel that is AGE_LIMIT
 or more ticks old to the current time minus 16,384, and writes the word back

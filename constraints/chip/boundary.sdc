@@ -7,9 +7,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Board drivers
-# The sensor, the host and the tester drive our pins through output pads
-# like our own.
-set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 # Electrical limits
 set_max_fanout 8 [current_design]

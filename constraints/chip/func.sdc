@@ -74,11 +74,14 @@ set_input_delay -clock host_clk -min 10.0 [get_ports {rx_data[*] rx_frame}]
 set_input_delay -clock host_clk -max 30.0 [get_ports {rx_data[*] rx_frame}]
 
 # Scan pins
-# scan_en is 0 in this mode, so the chains carry nothing that a register
-# captures or the tester reads. Shift mode times these pins and the chains.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
-set_false_path -through [get_pins {u_quad*/scan_out[*]}]
+# The tester's timing holds here too. scan_en is 0 in this mode, so no
+# register captures what the chains carry, across the pins or from one
+# partition's segment to the next. Their hold checks stay.
+set_input_delay -clock core_clk 16.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk 16.0 [get_ports {scan_out[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+set_false_path -setup -through [get_pins {u_quad*/scan_out[*]}]
 
 # Reset
 # rst_n is asynchronous and reaches only the reset synchronizers of each

@@ -42,10 +42,13 @@ set_output_delay {*}$core -min -0.2 [get_ports {evt_*}]
 set_output_delay {*}$core -max 3.8 [get_ports {evt_*}]
 
 # Scan chain
-# scan_en is 0 in this mode, so no register captures what the chain
-# carries across the partition's edge. Shift mode times these ports.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 3.8 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -min -0.2 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 3.8 [get_ports {scan_out[*]}]
+# A segment ends in a lockup latch that opens on the low phase, and scan_en
+# is 0 here, so no register captures scan_out in this mode. Its hold check stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Reset
 # rst_n is asynchronous and reaches only the reset synchronizers, which

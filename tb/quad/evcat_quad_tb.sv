@@ -12,6 +12,7 @@ module evcat_quad_tb;
   realtime lane_offset = 7.3;
   string   test_name = "workload";
   int      seed = 1;
+  bit      trace = 0;
 
   // Ports
   logic        core_clk = 0;
@@ -70,6 +71,7 @@ module evcat_quad_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("lane_offset_ns=%f", lane_offset));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     forever #(core_period / 2) core_clk = ~core_clk;
   end
@@ -259,6 +261,8 @@ module evcat_quad_tb;
     if (evt_corner != expected.corner || $signed(evt_flow_x) != expected.flow_x || $signed(evt_flow_y) != expected.flow_y)
       fail($sformatf("result %s for event %s, expected %s", result_seen_text(), event_text(e), result_text(expected)));
 
+    if (trace)
+      $display("result %0d admitted %0d: %s %s", found, admit_cycle, event_text(e), result_text(expected));
     event_admit_cycle[found] = admit_cycle;
     next_event = found + 1;
     last_word = e.word_index;
@@ -407,8 +411,28 @@ module evcat_quad_tb;
     end
   endtask
 
+  // Time runs at most 2.5 ticks a cycle, so a sweep of the scrubber covers under 10,240 ticks
+  task automatic advance_time(longint target);
+    longint step;
+    while (now_ticks < target) begin
+      step = target - now_ticks;
+      if (step > 2000)
+        step = 2000;
+      send_time(now_ticks + step);
+      wait_cycles(int'(step * 2 / 5) + 1);
+    end
+  endtask
+
   task automatic set_ages(int age_limit, int fresh_window);
     drain();
+
+    // A pixel that the scrubber restamped under the lower limit stays stale under a higher one,
+    // so every pixel is aged past the new limit first and none depends on the scrubber's phase.
+    if (age_limit > expected_surface.age_limit && expected_decoder.events.size() > 0) begin
+      advance_time(now_ticks + age_limit);
+      drain();
+    end
+
     cfg_write(REG_AGE_LIMIT, 16'(age_limit));
     cfg_write(REG_FRESH_WINDOW, 16'(fresh_window));
     wait_cycles(4);

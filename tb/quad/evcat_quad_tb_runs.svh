@@ -240,7 +240,8 @@
     send_event(34, 33, 1);
     send_event(33, 34, 1);
     finish_run();
-    $display("FIGURE back_to_back_pairs %0d of %0d", back_to_back_pairs(), pair_first.size());
+    $display("FIGURE hazard_pairs %0d", pair_first.size());
+    $display("FIGURE back_to_back_pairs %0d", back_to_back_pairs());
     check(back_to_back_pairs() == pair_first.size(), "a hazard pair was not admitted in consecutive frames");
 
     // 32 events on one pixel, and so one bank, while a corner wedge ages past two AGE_LIMITs
@@ -259,7 +260,7 @@
     for (int i = stream_first + 1; i < stream_first + 32; i++)
       if (event_admit_cycle[i] - event_admit_cycle[i - 1] == FRAME)
         full_rate++;
-    $display("FIGURE one_bank_full_rate_steps %0d of 31", full_rate);
+    $display("FIGURE one_bank_full_rate_steps %0d", full_rate);
     check(full_rate == 31, "the one-bank events were not admitted every 8 cycles");
 
     // A long one-bank stream across a wrap; the wedge must stay stale, so the scrubber needs its slots
@@ -350,8 +351,6 @@
     int     probe_ages[12];
     int     fresh_probes;
     longint background;
-    longint target;
-    longint step;
     int     background_corners;
 
     centre_x = '{12, 44, 12, 44, 28};
@@ -367,17 +366,9 @@
     drain();
     background_corners = corners_seen;
 
-    // Time runs at most 2.5 ticks a cycle, so a sweep of the scrubber covers under 10,240 ticks
     fresh_probes = 0;
     foreach (probe_ages[p]) begin
-      target = background + probe_ages[p];
-      while (now_ticks < target) begin
-        step = target - now_ticks;
-        if (step > 2000)
-          step = 2000;
-        send_time(now_ticks + step);
-        wait_cycles(int'(step * 2 / 5) + 1);
-      end
+      advance_time(background + probe_ages[p]);
       foreach (centre_x[i])
         send_event(centre_x[i], centre_y[i], 1'(p));
       if (probe_ages[p] < FRESH_WINDOW_RESET)
@@ -517,7 +508,8 @@
       set_cycle = cycle;
       lane_reset_from = $realtime + 1.5 * core_period;
       lane_reset_until = 1.0e18;
-      lane_reset_first_cycle = cycle + 2;
+      // The admission strobe is registered, so an event taken just before the reset acts can still show in its first cycle
+      lane_reset_first_cycle = cycle + 3;
       lane_reset_end_cycle = 32'hFFFF_FFFF;
       lane_reset_seen = 1;
       segment_open = 1;
@@ -531,6 +523,7 @@
       // Words sent in reset are lost; the lane then goes quiet before the reset ends
       send(row_word(7));
       send(base_word(3, 1));
+      wait_cycles(6);
       cfg_read(REG_STATUS, status);
       check(status[1:0] == 2'b00, $sformatf("STATUS %0h during the lane reset", status));
       wait (lane_queue.size() == 0 && !lane_busy);
@@ -674,7 +667,7 @@
     start_surface(300);
     expect_read(REG_STATUS, 32'd3, "STATUS after initialization");
     send_wedge(30, 30, 1, 1);
-    for (int i = 1; i <= 12; i++) begin
+    for (int i = 1; i <= 16; i++) begin
       send_time(now_ticks + 60);
       send_event(30, 30, 1);
     end

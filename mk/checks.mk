@@ -43,3 +43,58 @@ check-floorplan-selftest: build/quad/3_place.odb
 	    echo "FAIL  $$name: the check did not fail on $${item//+/ } (exit $$status)"; exit 1; \
 	  fi; \
 	done
+
+# Four-state reset run
+# Every register starts unknown. The kit's models come in as libraries,
+# and their timing checks are off, since the RTL has no delays.
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+XPROP_MODELS = \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
+
+# $(call xprop_run,LEVEL,RTL,FOLDER)
+define xprop_run
+	@mkdir -p $(3)
+	@{ echo +define+XPROP_$(shell echo $(1) | tr a-z A-Z); echo -nospecify; \
+	   for file in $(2) $(XPROP_MODELS); do echo "-v $$file"; done; \
+	   echo tb/xprop/evcat_xprop_tb.sv; } > $(3)/files.f
+	@$(SIM) -f $(3)/files.f > $(3)/sim.log 2>&1; status=$$?; \
+	  grep -E '^[0-9.]+ ns:|^note:|^ERROR|^XPROP' $(3)/sim.log; \
+	  grep -q '^XPROP' $(3)/sim.log || tail -20 $(3)/sim.log; \
+	  [ $$status -eq 0 ] && [ "$$(grep '^XPROP' $(3)/sim.log | tail -1)" = "XPROP PASS" ]
+endef
+
+.PHONY: xprop-quad xprop-chip xprop-selftest
+
+xprop-quad:
+	$(call xprop_run,quad,$(QUAD_RTL),$(CHECKS)/xprop_quad)
+
+xprop-chip:
+	$(call xprop_run,chip,$(sort $(QUAD_RTL) $(CHIP_RTL)),$(CHECKS)/xprop_chip)
+
+# The same run with one register's reset taken out must fail.
+XPROP_FAULT := rtl/quad/evcat_quad_registers.v
+XPROP_FAULT_COPY := $(CHECKS)/xprop_selftest/rtl/$(notdir $(XPROP_FAULT))
+
+xprop-selftest:
+	@mkdir -p $(dir $(XPROP_FAULT_COPY))
+	@sed -f tests/cases/checks/xprop_unreset.sed $(XPROP_FAULT) > $(XPROP_FAULT_COPY)
+	@! cmp -s $(XPROP_FAULT) $(XPROP_FAULT_COPY) || { echo "FAIL  the reset to remove was not found in $(XPROP_FAULT)"; exit 1; }
+	@if $(MAKE) --no-print-directory xprop-run-fault > /dev/null 2>&1; then \
+	  echo "FAIL  the four-state run passed with a register left unreset"; exit 1; \
+	fi
+	@grep -q 'unknown control output' $(CHECKS)/xprop_selftest/sim.log || \
+	  { echo "FAIL  the four-state run failed, but not on an unknown output"; tail -20 $(CHECKS)/xprop_selftest/sim.log; exit 1; }
+	@grep -m 3 -E 'unknown control output|^XPROP' $(CHECKS)/xprop_selftest/sim.log
+	@echo "PASS  the four-state run failed with the reset of stat_rdata removed"
+
+.PHONY: xprop-run-fault
+xprop-run-fault:
+	$(call xprop_run,quad,$(filter-out $(XPROP_FAULT),$(QUAD_RTL)) $(XPROP_FAULT_COPY),$(CHECKS)/xprop_selftest)

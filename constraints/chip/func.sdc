@@ -84,9 +84,10 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 set_false_path -setup -through [get_pins {u_quad*/scan_out[*]}]
 
 # Reset
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
+
 # rst_n is asynchronous and reaches only the reset synchronizers of each
 # level. Its path is bounded to one core cycle.
-set_input_delay -clock core_clk 0.0 [get_ports rst_n]
 set_max_delay 6.4 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

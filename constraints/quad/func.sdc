@@ -51,10 +51,11 @@ set_output_delay {*}$core -max 3.8 [get_ports {scan_out[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Reset
-# rst_n is asynchronous and reaches only the reset synchronizers, which
-# release it in each domain. Its path is bounded to one core cycle.
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_input_delay {*}$core -max 3.8 [get_ports rst_n]
+
+# rst_n is asynchronous and reaches only the reset synchronizers, which
+# release it in each domain. Its path is bounded to one core cycle.
 set_max_delay 6.4 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -27,6 +27,30 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The pad cells' timing views join the kit's cells at every corner.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Board-side drivers of every input pad
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+
+# The output pads drive the 10 pF board load that the limits give. Their
+# Liberty limits stop at 0.7 to 2.6 pF while their tables reach 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_tx_clk/pad", "u_pad_tx_data_*/pad", "u_pad_tx_frame/pad", "u_pad_scan_out_*/pad"]
+reason = "board load of 10 pF from the specification, inside the pad tables' range"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chip/func.sdc"]

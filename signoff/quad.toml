@@ -13,6 +13,40 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Partition port budgets, from the mean clock arrival at the registers.
+# The lanes keep the chip's 3.0 to 7.0 ns window less 0.5 ns for the pads and
+# the wires to the partition edge; registered ports get 3.8 ns of the cycle.
+[[timing.port]]
+name = ["lane_data*", "lane_frame"]
+modes = ["func"]
+input_ns = [2.5, 7.5]
+both_edges = true
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["cfg_*", "rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["stat_rdata*", "evt_*", "scan_out*"]
+modes = ["func"]
+output_ns = [-0.2, 3.8]
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [16.0, 24.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 15.0]
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/quad/func.sdc"]

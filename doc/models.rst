@@ -1,0 +1,200 @@
+Protocol models
+===============
+
+Two parts of EVCAT have ordering rules that are easy to get wrong and hard
+to find in simulation: the time surface pipeline of a partition, where four
+single-port banks are shared by patch reads, write-backs and the scrubber,
+and the configuration packets on the return lane, which pass through a host
+FIFO that can be rolled back and reset from either side. Both are
+model-checked with Murphi before their RTL is written. The models live in
+``model/murphi/`` and ``make model`` builds and runs them (rumur, then the
+C compiler with ``-O2 -mcx16``, four threads, five minutes at most each).
+``make model-faults`` runs every fault variant and passes only if each one
+fails a check.
+
+Surface pipeline model
+----------------------
+
+``surface.m`` steps one partition cycle by cycle with ENGINES = 2. Events
+are admitted in frame cycle 0 only, read their patch in cycles 1 to 7, get
+the hazard forward in cycle 9 and write their own pixel back in cycle 16,
+which is frame cycle 0 again. The model holds these tables:
+
+=====================  ==========================================================
+Table                  Contents
+=====================  ==========================================================
+frame cycle            0 to 7
+slot owner             per bank and cycle: initialization, write-back, patch
+                       read, scrubber or free; a second claim is an error
+events in flight       three entries, each with its cycle counter (0 to 17),
+                       engine, pixel, the version it writes and the value it
+                       replaces
+hazard window          the event admitted eight cycles before a new one, kept
+                       until that event's cycle 17
+scrubber, per bank     idle or holding a word: address, the pixels read, the
+                       cycles since the read and a written-since-read bit per
+                       pixel
+surface and reference  per pixel the version of the last write and whether
+                       the value is an initialization or restamp value; the
+                       reference applies each event at its admission and
+                       knows whether the pixel is stale
+=====================  ==========================================================
+
+The surface is cut down to one word of two pixels on each of banks 0 and 1.
+Every event's patch covers both words, so every event collides with every
+other. Banks 2 and 3 carry patch reads, write-back slots and their own
+scrubber, but no data. An interior patch that reads only the words the two
+circles and the 5 x 5 use puts 6, 5, 5 and 5 reads on its own bank and the
+next three (21 reads, for every column modulo 4). The model uses those
+counts, and each event chooses whether the modeled word takes the first or
+the last read slot of its bank. Time is abstracted to one bit per pixel:
+an event may arrive one age limit or more after the one before it, which
+makes every pixel stale relative to it.
+
+The checks are:
+
+- at most one access per bank and cycle
+- every patch read by cycle 7, the write-back in frame cycle 0
+- each patch value is the version after every earlier event's write and
+  before the event's own (checked as each word lands, and at cycle 9 for
+  the pixel that the previous event writes)
+- a restamp reaches a patch only where the reference pixel is stale
+- the scrubber never overwrites a pixel written after its read
+- with no write pending, every pixel matches the reference
+- no patch is read before initialization, and no patch register set is
+  reloaded before its engine is done with it
+- the scrubber makes at least one access on every bank in every whole
+  frame, also with every event on one bank
+
+The design passes all checks (table below). Because a pixel whose writes
+have all landed must equal the reference, the model resets its version
+to 0 at that point, which keeps the state space to about 28 million states.
+
+Decisions for the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+Read slots. A bank's patch reads take frame cycles 1 to n in a fixed order
+and skip every word that neither circle nor the 5 x 5 uses. With the skip,
+the own bank has 6 reads and the write-back, so cycle 7 is always free. If
+all 27 words are read, the own bank has 7 reads, and with the write-back of
+the event two frames earlier on the same bank the bank is busy in all 8
+cycles, so the scrubber never gets it.
+
+Scrubber slot rule. Each bank has its own scrubber channel with its own
+address, and it keeps one word outstanding. It reads the word in any slot
+that no patch read and no write-back uses, and writes it back in such a slot
+at least two cycles after the read, so that the age compare works on
+registered read data. The next read follows the write. This gives one
+access per bank in every frame, so a word every two frames and a sweep of
+the 256 words of a bank in at most 4,096 cycles.
+
+Masked write. A write-back that hits the scrubber's word on its bank, from
+the cycle after the scrubber's read up to its write, sets that pixel's bit,
+and the scrubber's write mask leaves the pixel out. The cycle right after
+the read matters: the read data is then still at the macro outputs, and a
+mark that starts only once the data is registered lets the scrubber
+overwrite the new pixel.
+
+Hazard window. The window compares a new patch with the event admitted
+exactly eight cycles earlier, whose write-back lands in the new event's
+cycle 8. Events admitted 16 or more cycles earlier have written their pixel
+in frame cycle 0, before the new reads. The forward happens in the new
+event's cycle 9, so the window entry lives until cycle 17 of the event that
+it holds, one cycle past its write-back. The forward covers the new event's
+own centre.
+
+Scrubber time. The scrubber judges age against the timestamp of the last
+admitted event (the initialization time until the first admission) and
+restamps to that time minus 16,384. Only the event in its read cycles and
+later events can see the restamp, and their timestamps are at least that
+time, so a restamped pixel is at least 16,384 ticks old for them, which is
+more than any AGE_LIMIT. The decoder's current time must not be used, because
+it can run ahead of an event still reading its patch, and a pixel that is
+fresh for that event would be restamped under it.
+
+Initialization. After ``rst_n`` or a lane reset the surface is written only
+after the first valid TIME word and after every admitted event has written
+back. Initialization claims all four banks in every cycle, so a write-back
+during it collides. The 32-cycle minimum of a lane reset already covers the
+16 cycles, but the RTL should also wait for the pipeline to drain instead of
+relying on the reset length. A lane reset drops the scrubber's pending write.
+
+Patch registers. The next event on the same engine starts loading the patch
+registers in its cycle 2, which is cycle 18 of the event before it. The
+corner test and the plane fit must therefore take every patch value by cycle
+17.
+
+Counterexamples and directed tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design produced no counterexample. Each fault variant below fails, and
+its shortest trace is the directed test that the partition bench replays.
+Coordinates are quadrant coordinates, cycles count from the first
+admission, and AGE_LIMIT and FRESH_WINDOW keep their reset values unless
+stated.
+
+=====  ================================  ============================================  ===============================================================
+Fault  Variant                           Check that fails                              Directed test
+=====  ================================  ============================================  ===============================================================
+1      hazard forward off                patch value is not the surface after every    E0 at (10, 20) in cycle 0, E1 at (11, 20) in cycle 8 and E2 at
+                                         earlier write                                 (10, 20) in cycle 16: E1 must see E0's timestamp at (10, 20)
+                                                                                       and E2 must see it in its centre
+2      write-back not marked in the      scrubber overwrote a newer event pixel        after initialization, events at (8, 20), (9, 20), (10, 20) and
+       cycle after the scrubber read                                                   (11, 20) in turn, one every 8 cycles, for 8,192 cycles, then
+                                                                                       one event at (10, 21): every pixel of word 2 of row 20 must
+3      scrubber write not masked         scrubber overwrote a newer event pixel        hold the last timestamp written to it, never a restamp; the
+                                                                                       own bank (2) is free only in frame cycle 7, so the scrubber
+                                                                                       reads that word in cycle 7 and writes it one frame later,
+                                                                                       after a write-back
+4      all 27 words read                 scrubber found no slot on a bank for a        events at (10, 20) every 8 cycles for 8,192 cycles: every bank
+                                         whole frame                                   must see a scrubber access in every frame, and every word must
+                                                                                       be visited within 4,096 cycles
+5      age judged against a time ahead   restamped pixel is not stale                  AGE_LIMIT 100; TIME t, an event at (10, 20), then a VECTOR
+       of the last admitted event                                                      of 12 events on row 21 (columns 4 to 15) followed at once by
+                                                                                       TIME t + 200: all 12 events must see (10, 20) at age 0
+6      admission before the surface is   patch read an uninitialized word              ``rst_n``, then a TIME word and a SINGLE at once: no
+       ready                                                                           ``evt_admit`` before STATUS[0], and no unknown on ``evt_*``
+7      initialization without waiting    two accesses to one bank in one cycle         an event admitted, a lane reset in the next cycle held for
+       for the pipeline to drain                                                       32 cycles, then a TIME word: the event's result appears and
+                                                                                       STATUS[0] sets 256 cycles after the TIME word is read
+=====  ================================  ============================================  ===============================================================
+
+Cases 2, 4 and 5 depend on where the scrubber is, which the bench cannot
+steer, so they are also RTL assertions: a masked write never includes a
+pixel written since the read, every bank sees a scrubber access in every
+frame, and the scrubber's reference time equals the last admitted
+timestamp.
+
+What the surface model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model has two data words and one address per bank, so the scrubber's
+address compare is only checked on the pixel within the word. Patches at
+the quadrant edge read fewer words and only free more slots, so they are
+not modeled. Timestamps, polarity, the wrap and the corner and flow
+arithmetic are abstracted to versions and one stale bit, so the restamp
+value itself (time minus 16,384) is argued above, not checked. ENGINES = 1
+and 3 are not modeled. The lane FIFO, decoder and expander are reduced to
+the admission choice, and a lane reset is a single step.
+
+Packet model
+------------
+
+``packets.m`` models the return-lane receiver, the two sides of the host
+FIFO and the core reader as processes that exchange messages. It is being
+completed and its results will follow here. It checks that only good
+packets in sequence reach the core, in order and each once, that a
+malformed packet never commits, that nothing from before a break reaches
+the core after the break, that a SEQUENCE fault resynchronizes, and that
+nothing deadlocks.
+
+Runs
+----
+
+=================  ===========  ============  ========  ==========================
+Model              States       Rules fired   Time      Result
+=================  ===========  ============  ========  ==========================
+surface            27,587,862   60,038,028    131 s     no error
+=================  ===========  ============  ========  ==========================
+
+Times are wall-clock with four threads.

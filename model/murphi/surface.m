@@ -1,0 +1,543 @@
+-- Time surface pipeline of one partition, cycle by cycle
+
+const
+  -- 0 is the design; the others are faults that make/model.mk runs to see a check fail
+  --   1 hazard forward off, 2 write-back not marked in the cycle after the scrubber read,
+  --   3 scrubber write not masked, 4 unused words read,
+  --   5 scrubber judges age against a time ahead of the last admitted event,
+  --   6 admission before the surface is ready, 7 initialization without a pipeline drain
+  FAULT: 0;
+
+  BANKS: 4;
+  DATA_BANKS: 2;
+  ADDRS: 1;
+  PIXELS_PER_WORD: 2;
+  WORDS: DATA_BANKS * ADDRS;
+  PIXELS: WORDS * PIXELS_PER_WORD;
+  ENGINES: 2;
+  FLIGHT: 3;
+
+  WRITE_BACK: 16;
+  FORWARD: 9;
+  RETIRE: 17;
+  PATCH_HOLD: 16;
+  SCRUB_GAP: 2;
+
+type
+  bank_t: 0 .. BANKS - 1;
+  addr_t: 0 .. ADDRS - 1;
+  word_t: 0 .. WORDS - 1;
+  pixel_t: 0 .. PIXELS - 1;
+  lane_t: 0 .. PIXELS_PER_WORD - 1;
+  version_t: 0 .. 3;
+  frame_cycle_t: 0 .. 7;
+  count_t: 0 .. RETIRE;
+  engine_t: 0 .. ENGINES - 1;
+  flight_t: 0 .. FLIGHT - 1;
+
+  -- a surface pixel: the version of the last event write, and whether the
+  -- value is an initialization or restamp value rather than an event's time
+  pixel_value: record
+    valid: boolean;
+    version: version_t;
+    old: boolean;
+  end;
+
+  -- the reference surface, with every event written at its admission;
+  -- stale is the age relative to the last admitted event
+  reference_value: record
+    version: version_t;
+    stale: boolean;
+  end;
+
+  event_t: record
+    live: boolean;
+    count: count_t;
+    engine: engine_t;
+    pixel: pixel_t;
+    version: version_t;
+    last_first: boolean;
+    under: reference_value;
+    forward_due: boolean;
+  end;
+
+  phase_t: enum { WAIT_TIME, WAIT_DRAIN, INIT, READY };
+  scrub_state_t: enum { SCRUB_IDLE, SCRUB_HOLD };
+  owner_t: enum { FREE, BY_INIT, BY_WRITE_BACK, BY_READ, BY_SCRUB };
+
+  scrub_t: record
+    state: scrub_state_t;
+    addr: addr_t;
+    age: 0 .. SCRUB_GAP;
+    data: array [lane_t] of pixel_value;
+    dirty: array [lane_t] of boolean;
+  end;
+
+var
+  phase: phase_t;
+  init_addr: addr_t;
+  frame_cycle: frame_cycle_t;
+  surface: array [pixel_t] of pixel_value;
+  reference: array [pixel_t] of reference_value;
+  flight: array [flight_t] of event_t;
+  next_flight: flight_t;
+  next_engine: engine_t;
+  scrub: array [bank_t] of scrub_t;
+  watched: boolean;
+  scrub_seen: array [bank_t] of boolean;
+
+-- surface geometry
+function bank_of_word(w: word_t): bank_t;
+begin
+  return w % DATA_BANKS;
+end;
+
+function addr_of_word(w: word_t): addr_t;
+begin
+  return w / DATA_BANKS;
+end;
+
+function word_of(b: bank_t; a: addr_t): word_t;
+begin
+  return a * DATA_BANKS + b;
+end;
+
+function pixel_of(w: word_t; k: lane_t): pixel_t;
+begin
+  return w * PIXELS_PER_WORD + k;
+end;
+
+function word_of_pixel(p: pixel_t): word_t;
+begin
+  return p / PIXELS_PER_WORD;
+end;
+
+-- Reads of an interior patch per bank, counted from the bank of the
+-- event's own word. Only the circle and 5 x 5 words are read (6, 5, 5, 5);
+-- reading all 27 words gives 7, 7, 6, 7.
+function reads_on(e: event_t; b: bank_t): 0 .. 7;
+var offset: 0 .. BANKS - 1;
+begin
+  offset := (b + BANKS - bank_of_word(word_of_pixel(e.pixel))) % BANKS;
+  if FAULT = 4 then
+    if offset = 2 then return 6; else return 7; endif;
+  endif;
+  if offset = 0 then return 6; else return 5; endif;
+end;
+
+-- The modeled word of each bank is the one that collides. It takes the
+-- first or the last read cycle of its bank, chosen per event.
+function read_cycle(e: event_t; b: bank_t; a: addr_t): 1 .. 7;
+begin
+  if e.last_first then
+    return reads_on(e, b) - a;
+  else
+    return 1 + a;
+  endif;
+end;
+
+function in_flight(f: flight_t): boolean;
+begin
+  return flight[f].live & flight[f].count <= WRITE_BACK;
+end;
+
+-- stale judgement of a value the scrubber read, against the time of the last admitted event
+function scrub_stale(p: pixel_t; v: pixel_value): boolean;
+begin
+  if FAULT = 5 | v.old then
+    return true;
+  endif;
+  if v.version = reference[p].version then
+    return reference[p].stale;
+  endif;
+  -- Only the event still reading its patch can see a restamp of a value
+  -- that a pending write replaces, and only at its own pixel.
+  for f: flight_t do
+    if flight[f].live & flight[f].count <= 7 & flight[f].pixel = p
+       & flight[f].under.version = v.version then
+      return flight[f].under.stale;
+    endif;
+  endfor;
+  return true;
+end;
+
+procedure claim(var owner: array [bank_t] of owner_t; b: bank_t; who: owner_t);
+begin
+  if owner[b] != FREE then
+    error "two accesses to one bank in one cycle";
+  endif;
+  owner[b] := who;
+end;
+
+procedure admit(target: pixel_t; jump: boolean; last_first: boolean);
+var f: flight_t;
+begin
+  if frame_cycle != 0 then
+    error "admission outside frame cycle 0";
+  endif;
+  f := next_flight;
+  if flight[f].live then
+    error "hazard window overflow";
+  endif;
+
+  -- a jump moves time on by the age limit or more
+  if jump then
+    for p: pixel_t do
+      reference[p].stale := true;
+    endfor;
+  endif;
+
+  flight[f].live := true;
+  flight[f].count := 0;
+  flight[f].engine := next_engine;
+  flight[f].pixel := target;
+  flight[f].last_first := last_first;
+  flight[f].under := reference[target];
+  flight[f].forward_due := false;
+  flight[f].version := (reference[target].version + 1) % 4;
+
+  reference[target].version := flight[f].version;
+  reference[target].stale := false;
+
+  next_flight := (f + 1) % FLIGHT;
+  next_engine := (next_engine + 1) % ENGINES;
+end;
+
+-- The patch is checked as each word lands in it. A pixel that the event
+-- admitted one frame earlier writes is checked when the forward arrives.
+procedure load_patch(f: flight_t; p: pixel_t);
+var expected: reference_value;
+var replaced: boolean;
+begin
+  if !surface[p].valid then
+    error "patch read an uninitialized word";
+  endif;
+  for g: flight_t do
+    if g != f & flight[g].live & flight[g].engine = flight[f].engine
+       & flight[g].count <= PATCH_HOLD then
+      error "patch registers overwritten while their engine still uses them";
+    endif;
+  endfor;
+
+  replaced := false;
+  for g: flight_t do
+    if flight[g].live & flight[g].count = flight[f].count + 8 & flight[g].pixel = p then
+      replaced := true;
+    endif;
+  endfor;
+  if replaced then
+    flight[f].forward_due := true;
+    return;
+  endif;
+
+  if p = flight[f].pixel then
+    expected := flight[f].under;
+  else
+    expected := reference[p];
+  endif;
+  if surface[p].version != expected.version then
+    error "patch value is not the surface after every earlier write";
+  endif;
+  if surface[p].old & !expected.stale then
+    error "a restamp changed a pixel that the event sees as not stale";
+  endif;
+end;
+
+procedure cycle(admitting: boolean; target: pixel_t; jump: boolean; last_first: boolean);
+var owner: array [bank_t] of owner_t;
+var p: pixel_t;
+var w: word_t;
+var b: bank_t;
+var k: lane_t;
+var found: boolean;
+begin
+  for i: bank_t do
+    owner[i] := FREE;
+  endfor;
+
+  if admitting then
+    admit(target, jump, last_first);
+  endif;
+
+  -- initialization, every bank at once
+  if phase = INIT then
+    for i: bank_t do
+      claim(owner, i, BY_INIT);
+      if i < DATA_BANKS then
+        w := word_of(i, init_addr);
+        for j: lane_t do
+          p := pixel_of(w, j);
+          surface[p].valid := true;
+          surface[p].version := reference[p].version;
+          surface[p].old := true;
+        endfor;
+      endif;
+    endfor;
+  endif;
+
+  -- write-back
+  for f: flight_t do
+    if flight[f].live & flight[f].count = WRITE_BACK then
+      if frame_cycle != 0 then
+        error "write-back outside frame cycle 0";
+      endif;
+      p := flight[f].pixel;
+      w := word_of_pixel(p);
+      b := bank_of_word(w);
+      claim(owner, b, BY_WRITE_BACK);
+      surface[p].valid := true;
+      surface[p].version := flight[f].version;
+      surface[p].old := false;
+      if scrub[b].state = SCRUB_HOLD & (scrub[b].age >= 2 | FAULT != 2)
+         & scrub[b].addr = addr_of_word(w) then
+        scrub[b].dirty[p % PIXELS_PER_WORD] := true;
+      endif;
+    endif;
+  endfor;
+
+  -- patch reads
+  for f: flight_t do
+    if flight[f].live & flight[f].count >= 1 & flight[f].count <= 7 then
+      for i: bank_t do
+        if flight[f].count <= reads_on(flight[f], i) then
+          claim(owner, i, BY_READ);
+          for a: addr_t do
+            if i < DATA_BANKS & read_cycle(flight[f], i, a) = flight[f].count then
+              w := word_of(i, a);
+              for j: lane_t do
+                load_patch(f, pixel_of(w, j));
+              endfor;
+            endif;
+          endfor;
+        endif;
+      endfor;
+    endif;
+  endfor;
+
+  -- hazard forward from the event admitted one frame earlier
+  for f: flight_t do
+    if flight[f].live & flight[f].count = FORWARD then
+      found := false;
+      for g: flight_t do
+        if flight[g].live & flight[g].count = FORWARD + 8 & FAULT != 1 then
+          found := true;
+        endif;
+      endfor;
+      if flight[f].forward_due & !found then
+        error "patch value is not the surface after every earlier write";
+      endif;
+      undefine flight[f].forward_due;
+      undefine flight[f].under;
+    endif;
+  endfor;
+
+  -- scrubber, in slots left free
+  if phase = READY then
+    for i: bank_t do
+      if owner[i] = FREE then
+        switch scrub[i].state
+        case SCRUB_IDLE:
+          claim(owner, i, BY_SCRUB);
+          scrub_seen[i] := true;
+          if i < DATA_BANKS then
+            w := word_of(i, scrub[i].addr);
+            for j: lane_t do
+              scrub[i].data[j] := surface[pixel_of(w, j)];
+              scrub[i].dirty[j] := false;
+            endfor;
+          endif;
+          scrub[i].state := SCRUB_HOLD;
+          scrub[i].age := 0;
+        case SCRUB_HOLD:
+          if scrub[i].age >= SCRUB_GAP then
+            claim(owner, i, BY_SCRUB);
+            scrub_seen[i] := true;
+            if i < DATA_BANKS then
+              w := word_of(i, scrub[i].addr);
+              for j: lane_t do
+                p := pixel_of(w, j);
+                if (FAULT = 3 | !scrub[i].dirty[j]) & scrub_stale(p, scrub[i].data[j]) then
+                  if surface[p].version != scrub[i].data[j].version then
+                    error "scrubber overwrote a newer event pixel";
+                  endif;
+                  surface[p].old := true;
+                endif;
+              endfor;
+            endif;
+            scrub[i].state := SCRUB_IDLE;
+            scrub[i].addr := (scrub[i].addr + 1) % ADDRS;
+            undefine scrub[i].data;
+            undefine scrub[i].dirty;
+            undefine scrub[i].age;
+          endif;
+        else
+        endswitch;
+      endif;
+    endfor;
+  endif;
+
+  -- clock edge
+  for i: bank_t do
+    if scrub[i].state = SCRUB_HOLD & scrub[i].age < SCRUB_GAP then
+      scrub[i].age := scrub[i].age + 1;
+    endif;
+  endfor;
+
+  if phase = INIT then
+    if init_addr = ADDRS - 1 then
+      phase := READY;
+      undefine init_addr;
+    else
+      init_addr := init_addr + 1;
+    endif;
+  endif;
+
+  if phase = WAIT_DRAIN then
+    found := false;
+    for f: flight_t do
+      if in_flight(f) then
+        found := true;
+      endif;
+    endfor;
+    if !found | FAULT = 7 then
+      phase := INIT;
+      init_addr := 0;
+      for q: pixel_t do
+        reference[q].version := 0;
+        reference[q].stale := true;
+      endfor;
+    endif;
+  endif;
+
+  for f: flight_t do
+    if flight[f].live then
+      if flight[f].count = RETIRE then
+        flight[f].live := false;
+        undefine flight[f].count;
+        undefine flight[f].engine;
+        undefine flight[f].pixel;
+        undefine flight[f].version;
+        undefine flight[f].last_first;
+      else
+        flight[f].count := flight[f].count + 1;
+      endif;
+    endif;
+  endfor;
+
+  -- A pixel with no write pending and no scrubber copy must match the
+  -- reference. Its version then restarts at 0 to keep the state space small.
+  for q: pixel_t do
+    found := false;
+    for f: flight_t do
+      if flight[f].live & flight[f].count <= WRITE_BACK & flight[f].pixel = q then
+        found := true;
+      endif;
+    endfor;
+    b := bank_of_word(word_of_pixel(q));
+    if scrub[b].state != SCRUB_IDLE & scrub[b].addr = addr_of_word(word_of_pixel(q)) then
+      found := true;
+    endif;
+    if !found & phase = READY then
+      if surface[q].version != reference[q].version then
+        error "surface differs from the reference with no write pending";
+      endif;
+      if surface[q].old & !reference[q].stale then
+        error "restamped pixel is not stale";
+      endif;
+      surface[q].version := 0;
+      reference[q].version := 0;
+    endif;
+  endfor;
+
+  -- scrubber progress, one access per bank in every whole ready frame
+  if frame_cycle = 7 then
+    for i: bank_t do
+      if watched & !scrub_seen[i] then
+        error "scrubber found no slot on a bank for a whole frame";
+      endif;
+    endfor;
+  endif;
+  frame_cycle := (frame_cycle + 1) % 8;
+  if frame_cycle = 0 then
+    watched := phase = READY;
+    for i: bank_t do
+      scrub_seen[i] := false;
+    endfor;
+  endif;
+end;
+
+startstate
+begin
+  phase := WAIT_TIME;
+  undefine init_addr;
+  frame_cycle := 0;
+  for p: pixel_t do
+    surface[p].valid := false;
+    surface[p].version := 0;
+    surface[p].old := true;
+    reference[p].version := 0;
+    reference[p].stale := true;
+  endfor;
+  for f: flight_t do
+    flight[f].live := false;
+    undefine flight[f].count;
+    undefine flight[f].engine;
+    undefine flight[f].pixel;
+    undefine flight[f].version;
+    undefine flight[f].last_first;
+    undefine flight[f].under;
+    undefine flight[f].forward_due;
+  endfor;
+  next_flight := 0;
+  next_engine := 0;
+  for b: bank_t do
+    scrub[b].state := SCRUB_IDLE;
+    scrub[b].addr := 0;
+    undefine scrub[b].age;
+    undefine scrub[b].data;
+    undefine scrub[b].dirty;
+    scrub_seen[b] := false;
+  endfor;
+  watched := false;
+end;
+
+-- inputs
+rule "first TIME word"
+  phase = WAIT_TIME
+==>
+begin
+  phase := WAIT_DRAIN;
+end;
+
+-- Lane reset: the decoder forgets the time, the scrubber drops its pending
+-- write, and admitted events run to completion.
+rule "lane reset"
+  phase != WAIT_TIME
+==>
+begin
+  phase := WAIT_TIME;
+  undefine init_addr;
+  watched := false;
+  for b: bank_t do
+    scrub[b].state := SCRUB_IDLE;
+    undefine scrub[b].age;
+    undefine scrub[b].data;
+    undefine scrub[b].dirty;
+  endfor;
+end;
+
+rule "cycle"
+  true
+==>
+begin
+  cycle(false, 0, false, false);
+end;
+
+ruleset target: pixel_t; jump: boolean; last_first: boolean do
+  rule "cycle with admission"
+    frame_cycle = 0 & (phase = READY | FAULT = 6)
+  ==>
+  begin
+    cycle(true, target, jump, last_first);
+  end;
+end;

@@ -282,8 +282,8 @@ module evcat_quad_tb;
         fail("evt_admit or evt_valid unknown");
 
       if (evt_admit) begin
-        if (any_admit && cycle - last_admit < FRAME)
-          fail($sformatf("admissions %0d cycles apart", cycle - last_admit));
+        if (any_admit && (cycle - last_admit) % FRAME != 0)
+          fail($sformatf("admissions %0d cycles apart, not in one frame cycle", cycle - last_admit));
         any_admit = 1;
         last_admit = cycle;
         admits_seen++;

@@ -342,20 +342,86 @@
     finish_run();
     cfg_read(REG_DROPPED_WORDS, dropped);
     check(dropped == dropped_seen, $sformatf("DROPPED_WORDS rose to %0d in the tail", dropped));
+
+    // Decoder rules after the overload: a sensor GAP, invalid state, ignored bits and types
+    send_decoder_rules();
+    finish_run();
+  endtask
+
+  // Random bits in every ignored field
+  function automatic logic [15:0] noisy(logic [15:0] word);
+    case (word[15:12])
+      WORD_ROW:    return {word[15:12], 6'($urandom), word[5:0]};
+      WORD_SINGLE: return {word[15:11], 5'($urandom), word[5:0]};
+      WORD_BASE:   return {word[15:11], 5'($urandom), word[5:0]};
+      WORD_GAP:    return {word[15:12], 12'($urandom)};
+      default:     return word;
+    endcase
+  endfunction
+
+  task automatic send_ignored_types();
+    logic [3:0] kind;
+    repeat (4) begin
+      kind = 4'($urandom);
+      if (kind inside {WORD_ROW, WORD_SINGLE, WORD_BASE, WORD_VECTOR, WORD_TIME, WORD_GAP})
+        kind = 4'hF;
+      send({kind, 12'($urandom)});
+    end
+  endtask
+
+  task automatic send_decoder_rules();
+    for (int round = 0; round < 8; round++) begin
+      throttle(20);
+      send(gap_word());
+      send(noisy(single_word(10, 1)));
+      send(noisy(row_word(12 + round)));
+      send(noisy(single_word(11, 1)));
+      send(vector_word(12'hFFF));
+      send_ignored_types();
+      send_time(now_ticks + 40);
+      send(noisy(single_word(13, 0)));
+      send(vector_word(12'h0F0));
+      send(noisy(base_word(20 + round, 1)));
+      send_ignored_types();
+      send(vector_word(12'($urandom)));
+      send(vector_word(12'($urandom)));
+      send(noisy(single_word(round, 0)));
+      send(noisy(base_word(50 + round, round % 2)));
+      send(vector_word(12'hFFF));
+      send(vector_word(12'hFFF));
+      send(vector_word(12'hFFF));
+      send(noisy(gap_word()));
+      send_time(now_ticks + 1);
+      send(vector_word(12'hFFF));
+      send(noisy(row_word(40 - round)));
+      send(noisy(single_word(30, 1)));
+      send(noisy(base_word(30, 0)));
+      send(vector_word(12'h00F));
+    end
   endtask
 
   // Static background across two timestamp wraps
   task automatic run_wrap();
     int     centre_x[5];
     int     centre_y[5];
-    int     probe_ages[12];
+    int     probe_ages[$];
     int     fresh_probes;
     longint background;
     int     background_corners;
 
     centre_x = '{12, 44, 12, 44, 28};
     centre_y = '{12, 12, 44, 44, 30};
-    probe_ages = '{20, 600, 5000, 11990, 12000, 20000, 32788, 33368, 40000, 65556, 66136, 70000};
+    probe_ages = '{20, 600, 5000, 11990, 12000, 20000};
+
+    // A pixel that the scrubber restamps once and then misses looks fresh 16,384 ticks later.
+    // The first restamp comes between ages 12,000 and 22,240, so probes 900 ticks apart catch it.
+    for (int age = 28000; age <= 40000; age += 900)
+      probe_ages.push_back(age);
+    probe_ages.push_back(32788);
+    probe_ages.push_back(65556);
+    for (int age = 60000; age <= 72000; age += 900)
+      probe_ages.push_back(age);
+    probe_ages.sort();
     set_ages(AGE_LIMIT_RESET, FRESH_WINDOW_RESET);
     start_surface(1000);
 
@@ -577,10 +643,57 @@
       end
       drain();
     end
+    chip_reset_in_traffic();
     finish_run();
     $display("FIGURE lane_resets %0d", resets);
     $display("FIGURE words_lost_in_reset %0d", words_lost_in_reset);
     check(words_lost_in_reset > 0, "no word was sent during a lane reset");
+  endtask
+
+  // rst_n for its minimum 400 ns in mid-traffic: events in flight are lost, registers and counters return to reset
+  task automatic chip_reset_in_traffic();
+    logic [31:0] value;
+    repeat (10) begin
+      throttle(30);
+      send_traffic_group(2);
+    end
+    wait (lane_queue.size() <= 1);
+
+    @(negedge core_clk);
+    monitor_on = 0;
+    rst_n = 0;
+    lane_reset_from = $realtime;
+    lane_reset_until = 1.0e18;
+    lane_reset_first_cycle = cycle;
+    lane_reset_end_cycle = 32'hFFFF_FFFF;
+    segment_open = 1;
+    segment_jump = 1;
+    send(row_word(9));
+    send(base_word(4, 1));
+    wait_cycles(63);
+    rst_n = 1;
+
+    // The lane stays quiet until its synchronizer has released the lane side
+    wait_cycles(8);
+    lane_reset_until = $realtime;
+    lane_reset_end_cycle = cycle;
+    admit_cycles.delete();
+    any_admit = 0;
+    expected_surface.age_limit = AGE_LIMIT_RESET;
+    expected_surface.fresh_window = FRESH_WINDOW_RESET;
+    monitor_on = 1;
+    for (int a = 0; a < 16; a++) begin
+      cfg_read(a, value);
+      check(value === (a == REG_AGE_LIMIT ? AGE_LIMIT_RESET : a == REG_FRESH_WINDOW ? FRESH_WINDOW_RESET : 0),
+            $sformatf("register %0d read %0h after rst_n", a, value));
+    end
+
+    send(single_word(3, 1));
+    start_surface(now_ticks + 3);
+    repeat (10) begin
+      throttle(30);
+      send_traffic_group(2);
+    end
   endtask
 
   // Registers

@@ -5,7 +5,9 @@
 // written only while 4 words are free, so the last two words are always left
 // for a read reply. The reader fetches the next record into a holding
 // register for the serializer whenever the holding register is empty, on a
-// clock that is gated off while there is nothing to fetch.
+// clock that is gated off while there is nothing to fetch. Read data goes into
+// a plain register at the macro pins first, so the fetch starts a cycle ahead
+// and the record still lands in the holding register in the same cycle.
 module evcat_record_queue (
     input  wire        clk,
     input  wire        rst_n,
@@ -31,7 +33,8 @@ module evcat_record_queue (
 
     reg  [8:0]  write_pointer;
     reg  [8:0]  read_pointer;
-    wire [8:0]  used = write_pointer - read_pointer;
+    reg  [8:0]  released_pointer;
+    wire [8:0]  used = write_pointer - released_pointer;
     wire        room_corner = used <= 9'd252;
     wire        room_reply = used <= 9'd254;
 
@@ -67,10 +70,16 @@ module evcat_record_queue (
     end
 
     // Reader on its own gated clock
+    // A fetch starts once the first word of a record is written, or in the
+    // cycle in which the serializer takes the held record. The second word is
+    // then always written by the time it is read. The writer sees a word as
+    // free only from the cycle after its read, so the read-ahead does not move
+    // the drops at a nearly full queue.
     reg         take_seen;
     reg  [1:0]  fetch_step;
+    reg  [31:0] read_word;
     wire        take_detect = take_toggle ^ take_seen;
-    wire        fetch_start = (fetch_step == 2'd0) & ~hold_full & (used >= 9'd2) & ~clear;
+    wire        fetch_start = (fetch_step == 2'd0) & (~hold_full | take_detect) & (used != 9'd0) & ~clear;
     wire        queue_read = fetch_start | (fetch_step == 2'd1);
     wire        reader_enable = clear | take_detect | fetch_start | (fetch_step != 2'd0);
     wire        reader_clk;
@@ -85,20 +94,31 @@ module evcat_record_queue (
         .gated_clk  (reader_clk)
     );
 
+    // read data at the macro pins
+    always @(posedge reader_clk or negedge rst_n) begin
+        if (!rst_n)
+            read_word <= 32'd0;
+        else
+            read_word <= queue_rdata;
+    end
+
     always @(posedge reader_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer <= 9'd0;
+            released_pointer <= 9'd0;
             fetch_step <= 2'd0;
             take_seen <= 1'b0;
             hold <= 64'd0;
             hold_full <= 1'b0;
         end else if (clear) begin
             read_pointer <= 9'd0;
+            released_pointer <= 9'd0;
             fetch_step <= 2'd0;
             take_seen <= take_toggle;
             hold_full <= 1'b0;
         end else begin
             take_seen <= take_toggle;
+            released_pointer <= read_pointer;
             if (queue_read)
                 read_pointer <= read_pointer + 9'd1;
             case (fetch_step)
@@ -109,11 +129,14 @@ module evcat_record_queue (
                         hold_full <= 1'b0;
                 end
                 2'd1: begin
-                    hold[63:32] <= queue_rdata;
                     fetch_step <= 2'd2;
                 end
+                2'd2: begin
+                    hold[63:32] <= read_word;
+                    fetch_step <= 2'd3;
+                end
                 default: begin
-                    hold[31:0] <= queue_rdata;
+                    hold[31:0] <= read_word;
                     hold_full <= 1'b1;
                     fetch_step <= 2'd0;
                 end

@@ -76,10 +76,31 @@ module evcat_registers (
     reg  [31:0] records_sent;
     reg  [2:0]  drops;
 
+    // The counter strobes start at the partition edge and at the queue, far
+    // from the counters, so we register them and count a cycle later.
+    reg  [3:0]  admitted_strobe;
+    reg  [3:0]  cornered_strobe;
+    reg  [3:0]  merge_dropped_strobe;
+    reg         queue_dropped_strobe;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            admitted_strobe <= 4'd0;
+            cornered_strobe <= 4'd0;
+            merge_dropped_strobe <= 4'd0;
+            queue_dropped_strobe <= 1'b0;
+        end else begin
+            admitted_strobe <= admitted;
+            cornered_strobe <= cornered;
+            merge_dropped_strobe <= merge_dropped;
+            queue_dropped_strobe <= queue_dropped;
+        end
+    end
+
     always @(*) begin
-        drops = {2'd0, queue_dropped};
+        drops = {2'd0, queue_dropped_strobe};
         for (n = 0; n < 4; n = n + 1)
-            drops = drops + {2'd0, merge_dropped[n]};
+            drops = drops + {2'd0, merge_dropped_strobe[n]};
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -92,9 +113,9 @@ module evcat_registers (
             records_sent <= 32'd0;
         end else begin
             for (n = 0; n < 4; n = n + 1) begin
-                if (admitted[n])
+                if (admitted_strobe[n])
                     events[n] <= events[n] + 32'd1;
-                if (cornered[n])
+                if (cornered_strobe[n])
                     corners[n] <= corners[n] + 32'd1;
             end
             if (drops != 3'd0)

@@ -106,6 +106,8 @@ module evcat_quad_tb;
   int            flows_seen = 0;
   int            edge_corners_seen = 0;
   int            skipped_events = 0;
+  int            skip_regions = 0;
+  int            region_words[$];
   int            max_latency = 0;
   int unsigned   last_admit = 0;
   bit            any_admit = 0;
@@ -254,6 +256,8 @@ module evcat_quad_tb;
       check(gaps_seen > gaps_before,
             $sformatf("events %0d to %0d skipped but GAP_WORDS stayed at %0d", next_event, found - 1, gaps_seen));
       skipped_events += found - next_event;
+      skip_regions++;
+      region_words.push_back(expected_decoder.events[found].word_index - last_word - 1);
     end
 
     e = expected_decoder.events[found];

@@ -289,6 +289,9 @@
     int          burst_cycles;
     int          row;
     int          base;
+    int          final_region;
+    int          drop_low;
+    int          drop_high;
 
     burst_cycles = 9000;
     void'($value$plusargs("burst_cycles=%d", burst_cycles));
@@ -305,16 +308,18 @@
       send_time(now_ticks + 2);
       send(row_word(row));
       send(base_word(base, 1'($urandom_range(1))));
-      send(vector_word($urandom_range(7) == 0 ? 12'($urandom) : 12'hFFF));
+      send(vector_word($urandom_range(7) == 0 ? 12'($urandom) | 12'h001 : 12'hFFF));
     end
     drain();
     stop_poller();
 
     // Events lost at the end of the burst also need a drop after the last word taken
+    final_region = 0;
     if (next_event < expected_decoder.events.size()) begin
       check(dropped_seen > (last_word < 0 ? 0 : word_dropped_seen[last_word]), "events lost at the end with no drop");
       skipped_events += expected_decoder.events.size() - next_event;
       next_event = expected_decoder.events.size();
+      final_region = expected_decoder.word_count - last_word - 1;
     end
 
     cfg_read(REG_DROPPED_WORDS, dropped);
@@ -322,9 +327,25 @@
     $display("FIGURE dropped_words %0d", dropped);
     $display("FIGURE gap_words %0d", gaps);
     $display("FIGURE skipped_events %0d", skipped_events);
+    $display("FIGURE skip_regions %0d", skip_regions);
     check(dropped > 0 && gaps > 0, "the burst did not overflow the FIFO");
-    check(gaps <= dropped, "more gap words than dropped words");
     check(skipped_events > 0, "no event was lost");
+
+    // Between two vectors that came out, the words lost are the drops, at most three words of the
+    // group that was cut, at most three after the gap word, and never the next vector's own three
+    drop_low = 0;
+    drop_high = final_region;
+    if (final_region > 6)
+      drop_low = final_region - 6;
+    foreach (region_words[i]) begin
+      if (region_words[i] > 9)
+        drop_low += region_words[i] - 9;
+      drop_high += region_words[i] - 3;
+      check(region_words[i] >= 64, $sformatf("a run of %0d lost words is too short for a FIFO that drops until half empty",
+                                             region_words[i]));
+    end
+    check(dropped >= drop_low && dropped <= drop_high,
+          $sformatf("DROPPED_WORDS %0d outside %0d to %0d, from the words that made no result", dropped, drop_low, drop_high));
 
     first = 32;
     last = admit_log.size() - 33;
@@ -342,6 +363,11 @@
     finish_run();
     cfg_read(REG_DROPPED_WORDS, dropped);
     check(dropped == dropped_seen, $sformatf("DROPPED_WORDS rose to %0d in the tail", dropped));
+
+    // Every gap word ends one run of lost words, the last one before the tail at the latest
+    cfg_read(REG_GAP_WORDS, gaps);
+    check(gaps == skip_regions + (final_region > 0 ? 1 : 0),
+          $sformatf("%0d gap words for %0d runs of lost words", gaps, skip_regions + (final_region > 0 ? 1 : 0)));
 
     // Decoder rules after the overload: a sensor GAP, invalid state, ignored bits and types
     send_decoder_rules();

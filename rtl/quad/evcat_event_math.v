@@ -6,7 +6,9 @@
 // stage applies the arc rule to both circles and adds up the positive and the
 // negative plane terms, the third takes their difference and saturates it.
 // Every stage registers on every clock, so the result appears exactly six
-// cycles after start and is held in the outputs until the next one.
+// cycles after start and is held in the outputs until the next one. The
+// event's time and thresholds are taken in the cycle before start (the engine
+// holds them from admission), so that their bounds are registered ahead.
 module evcat_event_math (
     input  wire              clk,
     input  wire              rst_n,
@@ -96,7 +98,9 @@ module evcat_event_math (
         end
     end
 
-    // stage 1, threshold bounds shared by all pixels
+    // stage 0, threshold bounds of the event
+    // The fresh bound belongs to the smaller of the fresh window and the age
+    // limit, so one test covers both.
     wire [15:0] limit_bound;
     wire [15:0] window_bound;
     wire [15:0] fresh_bound;
@@ -104,6 +108,30 @@ module evcat_event_math (
     assign limit_bound = {1'b0, event_t} - {2'b00, age_limit};
     assign window_bound = {1'b0, event_t} - {2'b00, fresh_window};
     assign fresh_bound = (fresh_window < age_limit) ? window_bound : limit_bound;
+
+    // stage 0, copies of the time and bound
+    // Each group of seven to ten pixels gets its own registered copy, because
+    // one copy for all 60 tests needs a buffer tree of over a nanosecond.
+    // Synthesis keeps every register as written, so the copies stay apart.
+    localparam CIRCLE_GROUPS = 4;
+    localparam PLANE_GROUPS = 3;
+
+    reg [14:0] circle_time [0:CIRCLE_GROUPS-1];
+    reg [15:0] circle_bound [0:CIRCLE_GROUPS-1];
+    reg [14:0] plane_time [0:PLANE_GROUPS-1];
+    reg [15:0] plane_bound [0:PLANE_GROUPS-1];
+    integer group;
+
+    always @(posedge clk) begin
+        for (group = 0; group < CIRCLE_GROUPS; group = group + 1) begin
+            circle_time[group] <= event_t;
+            circle_bound[group] <= fresh_bound;
+        end
+        for (group = 0; group < PLANE_GROUPS; group = group + 1) begin
+            plane_time[group] <= event_t;
+            plane_bound[group] <= limit_bound;
+        end
+    end
 
     // stage 1, circle pixels
     wire [15:0] fresh3_next;
@@ -117,13 +145,11 @@ module evcat_event_math (
     generate
         for (k = 0; k < 16; k = k + 1) begin : ring3
             evcat_pixel_age u_age (
-                .event_t      (event_t),
+                .event_t      (circle_time[k / 8]),
                 .pixel_t      (patch_time[15*circle3(k) +: 15]),
                 .in_quadrant  (patch_inside[circle3(k)]),
-                .limit_bound  (limit_bound),
-                .fresh_bound  (fresh_bound),
-                .fresh        (fresh3_next[k]),
-                .usable       (),
+                .bound        (circle_bound[k / 8]),
+                .below        (fresh3_next[k]),
                 .age          ()
             );
 
@@ -134,13 +160,11 @@ module evcat_event_math (
 
         for (k = 0; k < 20; k = k + 1) begin : ring4
             evcat_pixel_age u_age (
-                .event_t      (event_t),
+                .event_t      (circle_time[2 + k / 10]),
                 .pixel_t      (patch_time[15*circle4(k) +: 15]),
                 .in_quadrant  (patch_inside[circle4(k)]),
-                .limit_bound  (limit_bound),
-                .fresh_bound  (fresh_bound),
-                .fresh        (fresh4_next[k]),
-                .usable       (),
+                .bound        (circle_bound[2 + k / 10]),
+                .below        (fresh4_next[k]),
                 .age          ()
             );
 
@@ -171,13 +195,11 @@ module evcat_event_math (
                     assign plane_used_next[12] = 1'b0;
                 end else begin : around
                     evcat_pixel_age u_age (
-                        .event_t      (event_t),
+                        .event_t      (plane_time[(5*row+column) / 9]),
                         .pixel_t      (patch_time[15*pixel(column-2, row-2) +: 15]),
                         .in_quadrant  (patch_inside[pixel(column-2, row-2)]),
-                        .limit_bound  (limit_bound),
-                        .fresh_bound  (fresh_bound),
-                        .fresh        (),
-                        .usable       (plane_used_next[5*row+column]),
+                        .bound        (plane_bound[(5*row+column) / 9]),
+                        .below        (plane_used_next[5*row+column]),
                         .age          (plane_age_next[14*(5*row+column) +: 14])
                     );
                 end

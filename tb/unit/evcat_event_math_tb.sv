@@ -18,12 +18,25 @@ module evcat_event_math_tb;
 
     always #3.2 clk = ~clk;
 
+    // The arithmetic takes the event's time and thresholds a cycle before
+    // start, as the engine holds them from admission, so the start and the
+    // patch reach it through one register here.
+    logic              dut_start = 1'b0;
+    logic [81*15-1:0]  dut_patch_time = '0;
+    logic [80:0]       dut_patch_inside = '0;
+
+    always @(posedge clk) begin
+        dut_start <= start;
+        dut_patch_time <= patch_time;
+        dut_patch_inside <= patch_inside;
+    end
+
     evcat_event_math dut (
         .clk          (clk),
         .rst_n        (rst_n),
-        .start        (start),
-        .patch_time   (patch_time),
-        .patch_inside (patch_inside),
+        .start        (dut_start),
+        .patch_time   (dut_patch_time),
+        .patch_inside (dut_patch_inside),
         .event_t      (event_t),
         .age_limit    (age_limit),
         .fresh_window (fresh_window),
@@ -319,7 +332,7 @@ module evcat_event_math_tb;
         last_corner <= corner;
         last_flow_x <= flow_x;
         last_flow_y <= flow_y;
-        start_history <= rst_n ? {start_history[5:1], start} : '0;
+        start_history <= rst_n ? {start_history[5:1], dut_start} : '0;
     end
 
     initial begin
@@ -480,15 +493,18 @@ module evcat_event_math_tb;
             $error("outputs not 0 in reset");
             errors++;
         end
-        @(posedge clk);
-        rst_n = 1'b1;
-        @(negedge clk);
         set_typical_config();
         place(31, 31);
         fill_background();
         set_arc(3, 2, 5);
         set_arc(4, 3, 6);
-        run_event(8);
+        fork
+            run_event(8);
+            begin
+                @(posedge clk);
+                rst_n = 1'b1;
+            end
+        join
         repeat (8) @(negedge clk);
 
         if (expected_corner.size() != 0) begin

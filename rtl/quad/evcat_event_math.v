@@ -1,8 +1,8 @@
 // Corner test and plane fit of one event engine
 //
 // The first stage reduces every pixel that a test reads to a few bits: fresh
-// and in-quadrant flags for the 36 circle pixels, and the age with a usable
-// flag (inside and not stale) for the 24 pixels around the centre. The second
+// and in-quadrant flags for the 36 circle pixels, and the age, or 0 where the
+// pixel is clipped or stale, for the 24 pixels around the centre. The second
 // stage applies the arc rule to both circles and adds up the positive and the
 // negative plane terms, the third takes their difference and saturates it.
 // Every stage registers on every clock, so the result appears exactly six
@@ -181,9 +181,7 @@ module evcat_event_math (
 
     // stage 1, plane pixels at plane_age[14*(5*(dy+2) + dx+2)]
     wire [25*14-1:0] plane_age_next;
-    wire [24:0]      plane_used_next;
     reg  [25*14-1:0] plane_age;
-    reg  [24:0]      plane_used;
 
     genvar row;
     genvar column;
@@ -192,16 +190,20 @@ module evcat_event_math (
             for (column = 0; column < 5; column = column + 1) begin : plane_column
                 if (row == 2 && column == 2) begin : centre
                     assign plane_age_next[14*12 +: 14] = 14'd0;
-                    assign plane_used_next[12] = 1'b0;
                 end else begin : around
+                    wire        usable;
+                    wire [13:0] age;
+
                     evcat_pixel_age u_age (
                         .event_t      (plane_time[(5*row+column) / 9]),
                         .pixel_t      (patch_time[15*pixel(column-2, row-2) +: 15]),
                         .in_quadrant  (patch_inside[pixel(column-2, row-2)]),
                         .bound        (plane_bound[(5*row+column) / 9]),
-                        .below        (plane_used_next[5*row+column]),
-                        .age          (plane_age_next[14*(5*row+column) +: 14])
+                        .below        (usable),
+                        .age          (age)
                     );
+
+                    assign plane_age_next[14*(5*row+column) +: 14] = usable ? age : 14'd0;
                 end
             end
         end
@@ -209,7 +211,6 @@ module evcat_event_math (
 
     always @(posedge clk) begin
         plane_age <= plane_age_next;
-        plane_used <= plane_used_next;
     end
 
     // stage 2, arc rule
@@ -250,14 +251,6 @@ module evcat_event_math (
     wire [5*14-1:0] row_plus_far;
     wire [5*14-1:0] row_minus_near;
     wire [5*14-1:0] row_minus_far;
-    wire [4:0]      column_plus_near_used;
-    wire [4:0]      column_plus_far_used;
-    wire [4:0]      column_minus_near_used;
-    wire [4:0]      column_minus_far_used;
-    wire [4:0]      row_plus_near_used;
-    wire [4:0]      row_plus_far_used;
-    wire [4:0]      row_minus_near_used;
-    wire [4:0]      row_minus_far_used;
     wire signed [12:0] plane_x;
     wire signed [12:0] plane_y;
 
@@ -272,41 +265,25 @@ module evcat_event_math (
             assign row_plus_far[14*line +: 14] = plane_age[14*(4*5+line) +: 14];
             assign row_minus_near[14*line +: 14] = plane_age[14*(1*5+line) +: 14];
             assign row_minus_far[14*line +: 14] = plane_age[14*line +: 14];
-            assign column_plus_near_used[line] = plane_used[line*5+3];
-            assign column_plus_far_used[line] = plane_used[line*5+4];
-            assign column_minus_near_used[line] = plane_used[line*5+1];
-            assign column_minus_far_used[line] = plane_used[line*5];
-            assign row_plus_near_used[line] = plane_used[3*5+line];
-            assign row_plus_far_used[line] = plane_used[4*5+line];
-            assign row_minus_near_used[line] = plane_used[1*5+line];
-            assign row_minus_far_used[line] = plane_used[line];
         end
     endgenerate
 
     evcat_plane_sum u_sum_x (
-        .clk             (clk),
-        .plus_near       (column_plus_near),
-        .plus_far        (column_plus_far),
-        .minus_near      (column_minus_near),
-        .minus_far       (column_minus_far),
-        .plus_near_used  (column_plus_near_used),
-        .plus_far_used   (column_plus_far_used),
-        .minus_near_used (column_minus_near_used),
-        .minus_far_used  (column_minus_far_used),
-        .flow            (plane_x)
+        .clk         (clk),
+        .plus_near   (column_plus_near),
+        .plus_far    (column_plus_far),
+        .minus_near  (column_minus_near),
+        .minus_far   (column_minus_far),
+        .flow        (plane_x)
     );
 
     evcat_plane_sum u_sum_y (
-        .clk             (clk),
-        .plus_near       (row_plus_near),
-        .plus_far        (row_plus_far),
-        .minus_near      (row_minus_near),
-        .minus_far       (row_minus_far),
-        .plus_near_used  (row_plus_near_used),
-        .plus_far_used   (row_plus_far_used),
-        .minus_near_used (row_minus_near_used),
-        .minus_far_used  (row_minus_far_used),
-        .flow            (plane_y)
+        .clk         (clk),
+        .plus_near   (row_plus_near),
+        .plus_far    (row_plus_far),
+        .minus_near  (row_minus_near),
+        .minus_far   (row_minus_far),
+        .flow        (plane_y)
     );
 
     // stage 6, results held until the next event

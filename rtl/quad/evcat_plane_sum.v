@@ -1,21 +1,17 @@
 // One gradient of the plane fit, sum(d * age) over the 5 x 5 pixels
 //
-// The ages come in four groups of five by offset d (+1, +2, -1, -2), each with
-// a flag that clears the pixel's term. The first cycle masks the ages and adds
-// up the positive and the negative terms, each as one expression so that
-// synthesis builds a carry-save tree with one carry network. The second cycle
-// takes the difference and saturates it. Two more register stages follow, so
-// flow is valid four cycles after the ages.
+// The ages come in four groups of five by offset d (+1, +2, -1, -2), already 0
+// for the pixels that are left out. The first cycle adds up the positive and
+// the negative terms, each as one expression so that synthesis builds a
+// carry-save tree with one carry network. The second cycle takes the
+// difference and saturates it. Two more register stages follow, so flow is
+// valid four cycles after the ages.
 module evcat_plane_sum (
     input  wire              clk,
     input  wire [5*14-1:0]   plus_near,
     input  wire [5*14-1:0]   plus_far,
     input  wire [5*14-1:0]   minus_near,
     input  wire [5*14-1:0]   minus_far,
-    input  wire [4:0]        plus_near_used,
-    input  wire [4:0]        plus_far_used,
-    input  wire [4:0]        minus_near_used,
-    input  wire [4:0]        minus_far_used,
     output reg signed [12:0] flow
 );
 
@@ -32,8 +28,8 @@ module evcat_plane_sum (
         plus_next = {(WIDTH-1){1'b0}};
         minus_next = {(WIDTH-1){1'b0}};
         for (row = 0; row < 5; row = row + 1) begin
-            plus_next = plus_next + (plus_near_used[row] ? {4'd0, plus_near[14*row +: 14]} : 18'd0) + (plus_far_used[row] ? {3'd0, plus_far[14*row +: 14], 1'b0} : 18'd0);
-            minus_next = minus_next + (minus_near_used[row] ? {4'd0, minus_near[14*row +: 14]} : 18'd0) + (minus_far_used[row] ? {3'd0, minus_far[14*row +: 14], 1'b0} : 18'd0);
+            plus_next = plus_next + {4'd0, plus_near[14*row +: 14]} + {3'd0, plus_far[14*row +: 14], 1'b0};
+            minus_next = minus_next + {4'd0, minus_near[14*row +: 14]} + {3'd0, minus_far[14*row +: 14], 1'b0};
         end
     end
 

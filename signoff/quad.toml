@@ -64,3 +64,17 @@ reason = "scan flops and chains are added after the floorplan and after global p
 
 [power]
 workload = "test=workload"
+
+# In shift the tester reaches the partition through the chip's pads: inputs
+# settle 16 ns after the edge, outputs are taken 15 ns before the next one.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [16.0, 17.0]
+output_ns = [0.0, 15.0]
+
+# Drivers and loads of every port, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each run is named by its number and the commit it was built from. Figures
+are at the slow corner (1.08 V, 125 C) with 5% OCV and the limits'
+uncertainty, unless a record says otherwise. Placement figures use ideal
+clocks. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1
+     - 8ca0e91
+     - quad
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 501,945 (566,334 with scan)
+     - :doc:`r1-first-synthesis`
+   * - R1
+     - 8ca0e91
+     - chip
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 528,478 (611,694 with scan)
+     - :doc:`r1-first-synthesis`
+   * - R2
+     - 8ca0e91
+     - quad
+     - placement
+     - +0.074
+     - 0
+     - -0.632
+     - \-
+     - \-
+     - 593,557
+     - :doc:`r2-first-placement`
+   * - R2
+     - 8ca0e91
+     - chip
+     - placement
+     - -1.710
+     - -17.07
+     - -0.326
+     - \-
+     - \-
+     - 643,722
+     - :doc:`r2-first-placement`

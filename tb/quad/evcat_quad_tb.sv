@@ -111,7 +111,6 @@ module evcat_quad_tb;
   int            max_latency = 0;
   int unsigned   last_admit = 0;
   bit            any_admit = 0;
-  int unsigned   admits_seen = 0;
   int unsigned   admit_log[$];
   bit            monitor_on = 0;
 
@@ -290,7 +289,6 @@ module evcat_quad_tb;
           fail($sformatf("admissions %0d cycles apart, not in one frame cycle", cycle - last_admit));
         any_admit = 1;
         last_admit = cycle;
-        admits_seen++;
         admit_cycles.push_back(cycle);
         admit_log.push_back(cycle);
       end

@@ -263,16 +263,17 @@
     $display("FIGURE one_bank_full_rate_steps %0d", full_rate);
     check(full_rate == 31, "the one-bank events were not admitted every 8 cycles");
 
-    // A long one-bank stream across a wrap; the wedge must stay stale, so the scrubber needs its slots
+    // A long one-bank stream across two wraps; the wedge must stay stale, so the scrubber needs its slots.
+    // Time runs at 3.2 ticks a cycle, so a sweep of at most 4,096 cycles still restamps in time.
     set_ages(AGE_LIMIT_RESET, FRESH_WINDOW_RESET);
     t0 = now_ticks + 100;
     send_time(t0);
-    send_wedge(20, 20, -1, 1);
-    for (int group = 1; group <= 440; group++) begin
+    send_wedge(18, 20, -1, 1);
+    for (int group = 1; group <= 700; group++) begin
       throttle(60);
-      send_time(t0 + 80 * group);
+      send_time(t0 + 102 * group);
       repeat (4)
-        send_event(20, 20, 1);
+        send_event(18, 20, 1);
     end
     finish_run();
     $display("FIGURE stream_ticks %0d", now_ticks - t0);
@@ -517,6 +518,54 @@
     throttle(40);
   endtask
 
+  // One legal arc on a circle, clear of the clipped part, or -1
+  function automatic int clear_arc(int px, int py, int radius, int length);
+    bit clear;
+    for (int start = 0; start < circle_size(radius); start++) begin
+      clear = 1;
+      for (int i = -1; i <= length; i++)
+        if (!in_quadrant(px + circle_dx(radius, start + circle_size(radius) + i),
+                         py + circle_dy(radius, start + circle_size(radius) + i)))
+          clear = 0;
+      if (clear)
+        return start;
+    end
+    return -1;
+  endfunction
+
+  // Edge events with a corner away from the clipped part, right after two events with fresh patches
+  task automatic send_clipped_cases();
+    bit row[QUADRANT_SIZE];
+    int px;
+    int py;
+
+    for (int x = 0; x < QUADRANT_SIZE; x++)
+      row[x] = x >= 28 && x <= 36;
+    send_time(now_ticks + 10);
+    for (int y = 28; y <= 36; y++)
+      send_row(y, row, 1);
+
+    for (int i = 0; i < 28; i++) begin
+      px = 8 + 8 * (i % 7);
+      py = i / 7 % 2 == 0 ? 0 : 63;
+      py += i / 14 == 0 ? 0 : (py == 0 ? 2 : -2);
+      if (i % 2) begin
+        int swap;
+        swap = px;
+        px = py;
+        py = swap;
+      end
+      throttle(20);
+      send_time(now_ticks + 3);
+      send_arc(px, py, 3, clear_arc(px, py, 3, 4), 4);
+      send_arc(px, py, 4, clear_arc(px, py, 4, 5), 5);
+      send_event(32, 32, 1);
+      send_event(32, 32, 0);
+      send_event(px, py, 1);
+    end
+    finish_run();
+  endtask
+
   task automatic run_edges();
     int px;
     int py;
@@ -524,8 +573,12 @@
 
     cases = 160;
     void'($value$plusargs("cases=%d", cases));
-    set_ages(300, 100);
+
+    // Clipped patch registers hold whatever the engine read before, here a fully fresh patch
+    set_ages(16383, 16000);
     start_surface(500);
+    send_clipped_cases();
+    set_ages(300, 100);
 
     // Arcs that end beside a clipped pixel fail; the same arcs one step away pass
     for (int y = 10; y <= 50; y += 40) begin

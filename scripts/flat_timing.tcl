@@ -1,0 +1,31 @@
+# Setup and hold of the chip and its partitions as one flat design
+#   CORNER=slow|fast MODE=func|shift VIEWS=build/scripts/views REPORTS=DIR
+
+set check_name "flat timing $::env(MODE) $::env(CORNER)"
+source scripts/flat_timing_read.tcl
+set reports $::env(REPORTS)
+file mkdir $reports
+
+foreach {check delay} {setup max hold min} {
+    set item "$check $mode $corner"
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        report 0 $item "no constrained path"
+        continue
+    }
+    set worst_end [lindex $ends 0]
+    set worst [get_property $worst_end slack]
+    set tns [total_negative_slack -$delay]
+    set failing [llength [find_timing_paths -path_delay $delay -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]]
+    set path "[get_full_name [get_property $worst_end startpoint]] to [get_full_name [get_property $worst_end endpoint]]"
+    report [expr {$worst >= 0}] $item [format "WNS %.3f ns, TNS %.3f ns, %d failing endpoints, worst %s" \
+        $worst $tns $failing $path]
+
+    set file $reports/${check}_${mode}_$corner.rpt
+    report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded \
+        -fields {slew capacitance fanout input_pin} -digits 3 > $file
+    report_checks -path_delay $delay -group_path_count 200 -format end -digits 3 >> $file
+}
+
+finish $check_name

@@ -180,13 +180,140 @@ the admission choice, and a lane reset is a single step.
 Packet model
 ------------
 
-``packets.m`` models the return-lane receiver, the two sides of the host
-FIFO and the core reader as processes that exchange messages. It is being
-completed and its results will follow here. It checks that only good
-packets in sequence reach the core, in order and each once, that a
-malformed packet never commits, that nothing from before a break reaches
-the core after the break, that a SEQUENCE fault resynchronizes, and that
-nothing deadlocks.
+``packets.m`` treats the return lane as a one-place channel of messages. A
+message is a whole field (header, length, sequence, type, address, one data
+word, check), one or more nibbles past the check, the fall of
+``rx_frame``, or a break. The host may end a frame early or hold it into a
+break after any field. The receiver takes every message as it comes and
+must handle each one in each of its states. A message that a state does not
+expect (a fall while the frame is low, a field during a break) is an error.
+The receiver judges fields by position, as the RTL will, while a reference
+on the host side applies the priority table of the interface to what was
+sent, so every verdict is compared with the specification.
+
+=====================  ==========================================================
+Part                   Contents
+=====================  ==========================================================
+receiver               field position, cause, length, type, sequence, data word
+                       count, check result, overrun, expected number
+host FIFO, write side  two slots, speculative write pointer, commit pointer, the
+                       synchronized read pointer, break handshake state
+host FIFO, core side   read pointer, the synchronized commit pointer, reset state
+crossings              the two pointers and the reset request and acknowledge,
+                       each copied across at any time
+core reader            takes one request at a time and checks it
+=====================  ==========================================================
+
+Sequence numbers run modulo 4 and data words are 0 to 2 per write, so a
+two-word write fills the FIFO. Each request carries a tag: its packet's
+place among the accepted packets, its word and the break count.
+
+The checks are:
+
+- every frame gets the cause that the priority table gives, and the
+  expected number follows the specification (accepted: plus one; SEQUENCE:
+  the packet's number plus one; break: 0)
+- a malformed packet never commits, and no request reaches the core
+  before its packet is accepted
+- requests reach the core in order, each once, and never from before a
+  break once the core side has been reset
+- the core never sees more entries than the FIFO holds, and no entry is
+  written over one the core has not read
+- from every state the lane can return to idle with the FIFO empty
+  (a liveness property), and no state is stuck
+
+Cover properties confirm that the colliding cases are reached: two
+committed requests waiting, an overrun, a break with requests waiting, a
+second break during the handshake, a frame lost while the receiver is in
+reset, and a SEQUENCE fault right after a CHECK fault.
+
+Decisions for the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+Commit point. Requests are written to the FIFO as their fields arrive,
+behind the published (commit) pointer. They commit in the first
+``host_clk`` cycle in which ``rx_frame`` is low after exactly N nibbles,
+with a good check, the expected number and no overrun. The last check
+nibble is too early, because a frame that goes on past N is a FRAME fault,
+which ranks above CHECK and SEQUENCE. Every other verdict moves the write
+pointer back to the commit pointer.
+
+Verdict timing. HEADER is judged when the first byte is complete, and TYPE
+and LENGTH together when the type field is complete. A frame that falls
+before one of these fields is complete is a FRAME fault. CHECK, SEQUENCE and
+OVERRUN are judged only at the fall.
+
+Overrun. A request that finds no room by the synchronized read pointer
+sets the overrun flag and is not written, and the packet is counted as
+OVERRUN if nothing ranks above. The expected number does not move, so the
+host resends with the same number.
+
+Break handshake. A break must not clear the write pointers before the core
+side is in reset. The write side raises a reset request, and the core side,
+on seeing it, clears its read pointer and its copy of the commit pointer,
+holds them, and raises an acknowledge. Only on seeing the acknowledge does
+the write side clear its pointers and drop the request. The core side then
+leaves reset and drops the acknowledge, and the write side runs again once
+the acknowledge has fallen. A break during the handshake starts a new
+request after it. The core may still take requests committed before the
+break until its own reset, which is the order that a host sees anyway.
+
+Receiver reset. The receiver stays in reset after the fall of a break
+frame until the handshake ends, and a frame that starts meanwhile is
+ignored to its end and not counted. With two-stage synchronizers both ways
+the four phases take about four ``host_clk`` cycles and four core cycles
+from the 256th cycle of the break. The frame falls at least one cycle after
+that, and the first FIFO write of the next packet comes 12 nibbles after
+its start, so in practice no packet is lost. The model has no timing and
+shows only that the receiver must not write the FIFO before the handshake
+ends.
+
+Counterexamples and directed tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design produced no counterexample. Sequence numbers in the tests are
+those of the real 8-bit field, starting after ``rst_n``.
+
+=====  ================================  ============================================  ===============================================================
+Fault  Variant                           Check that fails                              Directed test
+=====  ================================  ============================================  ===============================================================
+1      commit at the last check nibble   request of a packet that was not accepted     a 32-nibble write of SCRATCH0 and SCRATCH1 with sequence 0 and a
+                                         reached the core                              good check, whose frame stays high for 4 more nibbles: MALFORMED
+                                                                                       FRAME counts 1, both registers keep their values, and a
+                                                                                       following good read with sequence 0 is answered
+2      write pointers cleared at a       core sees more entries than the FIFO holds    a good read with sequence 0 that waits in the FIFO because the
+       break before the core side has                                                  record queue is full, then a frame with a good header held
+       acknowledged                                                                    into a break, then a good write of SCRATCH0 with sequence 0:
+                                                                                       at most one reply to the read, SCRATCH0 written once, nothing
+                                                                                       else changed
+3      no resynchronization after a      expected sequence number differs from the     a read with sequence 0 and a bad check (CHECK), a read with
+       SEQUENCE fault                    specification                                 sequence 1 and a good check (SEQUENCE, expected becomes 2), a
+                                                                                       read with sequence 2: answered
+4      a break resets only the write     core sees more entries than the FIFO holds    as case 2, with no wait in the FIFO: five good reads with
+       side of the FIFO                                                                sequence 0 to 4, a break, one good write of SCRATCH0 with
+                                                                                       sequence 0: five replies, SCRATCH0 written once
+5      no rollback of a malformed        request out of order or repeated              a write of SCRATCH0 and SCRATCH1 announced as 32 nibbles whose
+       packet                                                                          frame falls after the first data word (FRAME), then a good
+                                                                                       read of SCRATCH0 with sequence 0: SCRATCH0 unchanged, one reply
+=====  ================================  ============================================  ===============================================================
+
+Case 2 needs the core side to hold a request at the moment of the break,
+which a bench cannot time exactly, so the RTL also carries an assertion
+that the core side never sees more entries than the FIFO holds.
+
+What the packet model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fields are whole messages, so a frame that falls inside a field is modeled
+as one that falls before it, and the host always sends the number of data
+words that its length field announces (a wrong length is a LENGTH fault,
+and a frame of the wrong size is an early fall or nibbles past the check).
+The CRC, the addresses and the data are abstracted to a good or bad check
+and a request tag. Frames longer than 64 nibbles, the 256-cycle break
+count and all timing between the clocks are left out, and the interface's
+rule that a long frame is counted as FRAME is taken to apply only when no
+cause of higher priority was found. Writes of 3 to 6 words and the register
+file are not modeled.
 
 Runs
 ----
@@ -194,7 +321,10 @@ Runs
 =================  ===========  ============  ========  ==========================
 Model              States       Rules fired   Time      Result
 =================  ===========  ============  ========  ==========================
-surface            27,587,862   60,038,028    131 s     no error
+surface            27,587,862   60,038,028    168 s     no error
+packets            9,348,512    26,764,384    73 s      no error, liveness holds
 =================  ===========  ============  ========  ==========================
 
-Times are wall-clock with four threads.
+Times are wall-clock with four threads on a shared machine, so they vary
+by about a third between runs. Every fault variant fails within a second,
+after at most 30,000 states.

@@ -28,17 +28,19 @@ $(MODEL_OUT)/%.log: $(MODEL_OUT)/%.verifier
 	mv $@.part $@
 
 # Every fault variant must fail, to show that the checks can fail.
+MODEL_VARIANTS := $(foreach m,$(MODEL_NAMES),$(foreach f,$(MODEL_FAULTS_$(m)),$(m)_fault$(f)))
+
 model-faults: | $(MODEL_OUT)
-	@set -e; for model in $(MODEL_NAMES); do \
-	  for fault in $(MODEL_FAULTS_$$model); do \
-	    variant=$(MODEL_OUT)/$${model}_fault$$fault; \
-	    sed 's/^  FAULT: 0;/  FAULT: '$$fault';/' $(MODEL_SRC)/$$model.m > $$variant.m; \
-	    rumur --threads $(MODEL_THREADS) --counterexample-trace diff --output $$variant.c $$variant.m; \
-	    cc -O2 -mcx16 -o $$variant.verifier $$variant.c -lpthread; \
-	    timeout $(MODEL_TIMEOUT) $$variant.verifier > $$variant.log 2>&1 && status=0 || status=$$?; \
-	    if [ $$status -ne 1 ] || ! grep -q 'error(s) found' $$variant.log; then \
-	      echo "$$model fault $$fault: expected a failing check, got exit $$status"; exit 1; \
-	    fi; \
-	    echo "$$model fault $$fault: $$(grep -A2 'error trace for' $$variant.log | tail -1 | sed 's/^[[:space:]]*//')"; \
-	  done; \
+	@set -e; for variant in $(MODEL_VARIANTS); do \
+	  model=$${variant%_fault*}; fault=$${variant#*_fault}; \
+	  base=$(MODEL_OUT)/$$variant; \
+	  sed 's/^  FAULT: 0;/  FAULT: '$$fault';/' $(MODEL_SRC)/$$model.m > $$base.m; \
+	  grep -q "^  FAULT: $$fault;" $$base.m; \
+	  rumur --threads $(MODEL_THREADS) --counterexample-trace diff --output $$base.c $$base.m; \
+	  cc -O2 -mcx16 -o $$base.verifier $$base.c -lpthread; \
+	  timeout $(MODEL_TIMEOUT) $$base.verifier > $$base.log 2>&1 && status=0 || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q 'error(s) found' $$base.log; then \
+	    echo "$$variant: expected a failing check, got exit $$status"; exit 1; \
+	  fi; \
+	  echo "$$variant: $$(grep -A2 'error trace for' $$base.log | tail -1 | sed 's/^[[:space:]]*//')"; \
 	done

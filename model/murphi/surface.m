@@ -541,3 +541,15 @@ ruleset target: pixel_t; jump: boolean; last_first: boolean do
     cycle(true, target, jump, last_first);
   end;
 end;
+
+-- reachability of the colliding cases
+cover "forward into a patch"
+  exists f: flight_t do flight[f].live & flight[f].count <= 8 & flight[f].forward_due endexists;
+cover "write-back while the scrubber holds its word"
+  exists b: bank_t do scrub[b].state = SCRUB_HOLD & b < DATA_BANKS
+    & exists j: lane_t do scrub[b].dirty[j] endexists endexists;
+cover "restamped pixel under an event's patch"
+  exists f: flight_t do flight[f].live & flight[f].count <= 7
+    & exists p: pixel_t do surface[p].old & surface[p].version != 0 endexists endexists;
+cover "lane reset with an event in flight"
+  phase = WAIT_TIME & exists f: flight_t do flight[f].live & flight[f].count <= 15 endexists;

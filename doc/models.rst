@@ -169,7 +169,9 @@ What the surface model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model has two data words and one address per bank, so the scrubber's
-address compare is only checked on the pixel within the word. Patches at
+address compare is only checked on the pixel within the word. Events write
+pixels on banks 0 and 1 only, and the bank map treats the other two the
+same way. Patches at
 the quadrant edge read fewer words and only free more slots, so they are
 not modeled. Timestamps, polarity, the wrap and the corner and flow
 arithmetic are abstracted to versions and one stale bit, so the restamp

@@ -22,79 +22,63 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 
-# Latest and earliest latency at the register clock pins of one clock
-# Only arrivals that rise at the pin count, from either source edge, so a
-# register behind an inverting path is counted from the falling edge.
-proc rising_latency {clock} {
+# Edges of every clock, from the timer's own listing
+proc clock_edges {} {
     sta::redirect_string_begin
-    report_clock_latency -clock [get_clocks $clock] -digits 3
+    report_clock_properties
     set text [sta::redirect_string_end]
-    set earliest {}
-    set latest {}
-    set active 0
+    set edges {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(rise|fall) -> (rise|fall)} $line -> from to]} {
-            set active [expr {$to eq "rise"}]
-        } elseif {$active && [regexp -indices {(-?[\d.]+)\s+network latency (\S+)} $line -> number name]} {
-            # The earliest stands in the first column, the latest in the second.
-            set value [string range $line {*}$number]
-            set pin [string range $line {*}$name]
-            if {[lindex $number 1] < 9} {
-                if {$earliest eq "" || $value < [lindex $earliest 0]} {
-                    set earliest [list $value $pin]
-                }
-            } elseif {$latest eq "" || $value > [lindex $latest 0]} {
-                set latest [list $value $pin]
-            }
+        if {[llength $line] >= 4 && [string is double -strict [lindex $line 1]]} {
+            dict set edges [lindex $line 0] [list [lindex $line 2] [lindex $line 3]]
         }
     }
-    return [list $earliest $latest]
+    return $edges
 }
 
 set clock_state [expr {$tree ? "with the clock tree" : "estimate, no clock tree yet"}]
 if {$mode eq "func"} {
-    # Macros
-    # Their clocks are tapped early on purpose and the limits are for the
-    # registers, so a constant on each macro clock pin stops the clock there.
-    set macro_pins 0
+    # Latency at every register clock pin
+    # The latest arrival of a rising edge at the pin, less the time of the
+    # source edge that it comes from: a register behind an inverting path
+    # counts from the falling edge. Macros are left out, since their clocks
+    # are tapped early on purpose and the limits are for the registers.
+    # Clocks are propagated here even before the tree is built, so that
+    # the figures show what the unbuffered nets would give.
+    set_propagated_clock [all_clocks]
+    set edges [clock_edges]
+    set latency {}
     foreach pin $clock_pins {
-        if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} {
-            set_case_analysis 0 $pin
-            incr macro_pins
+        if {![get_property $pin is_register_clock]} continue
+        if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} continue
+        foreach vertex [$pin vertices] {
+            set paths [$vertex path_iterator rise max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {[\^v]max (\S+) ([\^v]) \(clock} [$path tag] -> clock source_edge]} continue
+                if {![dict exists $edges $clock]} continue
+                set edge [lindex [dict get $edges $clock] [expr {$source_edge eq "v"}]]
+                dict lappend latency $clock [list [expr {[$path arrival] * 1e9 - $edge}] [get_full_name $pin]]
+            }
+            $paths finish
         }
     }
-    puts "macro clock pins left out: $macro_pins"
 
-    # Insertion is the latest late arrival, on-chip variation included.
     dict for {name limit} $limits {
-        lassign [rising_latency $name] earliest latest
-        if {$latest eq ""} {
+        lassign $limit max_insertion max_skew
+        if {![dict exists $latency $name]} {
             report 0 "$name insertion $corner" "no register clock pins found"
             continue
         }
-        set max_insertion [lindex $limit 0]
-        lassign $latest value pin
-        report [expr {$value <= $max_insertion}] "$name insertion $corner" \
-            [format "%.3f ns (limit %.1f) at %s, %s" $value $max_insertion $pin $clock_state]
-    }
-
-    # Skew is the spread of arrivals at the corner itself. The derates are
-    # taken off first, since they would count a tenth of the insertion as
-    # skew.
-    foreach kind {-cell_delay -net_delay} {
-        set_timing_derate -early $kind 1.0
-        set_timing_derate -late $kind 1.0
-    }
-    dict for {name limit} $limits {
-        lassign [rising_latency $name] earliest latest
-        if {$latest eq "" || $earliest eq ""} {
-            report 0 "$name skew $corner" "no register clock pins found"
-            continue
-        }
-        set max_skew [lindex $limit 1]
-        set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+        set sorted [lsort -real -index 0 [dict get $latency $name]]
+        lassign [lindex $sorted end] latest latest_pin
+        lassign [lindex $sorted 0] earliest earliest_pin
+        set skew [expr {$latest - $earliest}]
+        report [expr {$latest <= $max_insertion}] "$name insertion $corner" \
+            [format "%.3f ns (limit %.1f) at %s, %d registers, %s" $latest $max_insertion $latest_pin \
+                [llength $sorted] $clock_state]
         report [expr {$skew <= $max_skew}] "$name skew $corner" \
-            [format "%.3f ns (limit %.1f) from %s to %s" $skew $max_skew [lindex $earliest 1] [lindex $latest 1]]
+            [format "%.3f ns (limit %.1f) from %s to %s" $skew $max_skew $earliest_pin $latest_pin]
     }
 }
 

@@ -17,8 +17,13 @@ note "Lane input and host output skew, corner $corner"
 foreach level {quad chip} {
     note "$level: $view($level,origin)"
 }
-note "clocks: [expr {$tree ? {propagated through the clock trees} : {ideal, since a level has no clock tree yet}}]"
+note "clocks: [expr {$tree ? {propagated through the clock trees} : {lane clocks propagated, others ideal, since a level has no clock tree yet}}]"
 note ""
+
+# A lane clock runs from its pad straight to its partition, whose own tree
+# is in the partition's netlist, so it is propagated even before the chip
+# has a tree.
+set_propagated_clock [get_clocks lane_clk*]
 
 # Sensor lanes
 # For every path from an input pin to a capture register we take the data
@@ -38,7 +43,8 @@ proc lane_values {port delay} {
         set period [get_property [get_property $end endpoint_clock] period]
         set edge [expr {fmod([$end target_clk_time] * 1e9, $period) < $period / 4.0 ? "rise" : "fall"}]
         set transition [expr {[$end end_transition] eq "^" ? "rise" : "fall"}]
-        set value [list $edge $transition [expr {$data - $clock}] $data $clock [get_full_name [get_property $end endpoint]]]
+        set value [list $edge $transition [format %.3f [expr {$data - $clock}]] [format %.3f $data] \
+            [format %.3f $clock] [get_full_name [get_property $end endpoint]]]
         if {$value ni $values} {
             lappend values $value
         }

@@ -242,8 +242,10 @@ pointer back to the commit pointer.
 
 Verdict timing. HEADER is judged when the first byte is complete, and TYPE
 and LENGTH together when the type field is complete. A frame that falls
-before one of these fields is complete is a FRAME fault. CHECK, SEQUENCE and
-OVERRUN are judged only at the fall.
+before one of these fields is complete fails that field's own check, as the
+interface page states (a 1-nibble frame is HEADER). The model keeps fields
+whole, so it does not reach this case, and the receiver's unit testbench
+covers it. CHECK, SEQUENCE and OVERRUN are judged only at the fall.
 
 Overrun. A request that finds no room by the synchronized read pointer
 sets the overrun flag and is not written, and the packet is counted as

@@ -367,8 +367,8 @@ a SEQUENCE fault the expected number becomes the packet's number plus one,
 so a host that lost a packet is resynchronized by the next good one. The
 expected number is 0 after ``rst_n`` and after a break, and advances by one
 (modulo 256) with each accepted packet. A frame that is still high after 64
-nibbles is drained to its end and counted as FRAME, unless it becomes a
-break.
+nibbles is drained to its end and counted as FRAME, unless a cause of higher
+priority was already found or it becomes a break.
 
 Break. ``rx_frame`` high for 256 consecutive ``host_clk`` cycles is a break.
 From the 256th cycle until ``rx_frame`` falls, the receiver and both sides

@@ -25,7 +25,7 @@ foreach {check delay} {setup max hold min} {
     set file $reports/${check}_${mode}_$corner.rpt
     report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded \
         -fields {slew capacitance fanout input_pin} -digits 3 > $file
-    report_checks -path_delay $delay -group_path_count 200 -format end -digits 3 >> $file
+    report_checks -path_delay $delay -slack_max 0 -group_path_count 1000 -format end -digits 3 >> $file
 }
 
 finish $check_name

@@ -8,28 +8,31 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $out
 
 # Latest layout stage
-# Stages are ordered by their number, and final comes last. Scan, grid and
-# floorplan databases hold no placement worth timing.
+# Stages are ordered by their number, final last, and stages of one number
+# by their time. A stage older than the one before it is left from an
+# earlier run and is skipped. Scan, grid and floorplan databases hold no
+# placement worth timing.
 proc stage_rank {name} {
     if {[string match final* $name]} {
         return 99
     }
-    if {[regexp {^(\d+)_(\d+)?} $name -> major minor]} {
-        if {$minor eq ""} {
-            set minor 0
-        }
-        return [expr {$major + $minor / 10.0}]
+    if {[regexp {^(\d+)_} $name -> major]} {
+        return $major
     }
     return -1
 }
 
-set stage ""
-set best -1
+set stages {}
 foreach file [glob -nocomplain build/$level/*.odb] {
     set name [file rootname [file tail $file]]
-    set rank [stage_rank $name]
-    if {$rank >= 3 && $rank > $best} {
-        set best $rank
+    lappend stages [list [stage_rank $name] [file mtime $file] $name]
+}
+set stage ""
+set best {-1 0}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $stages]] {
+    lassign $entry rank time name
+    if {$rank >= 3 && $time >= [lindex $best 1]} {
+        set best [list $rank $time]
         set stage $name
     }
 }
@@ -38,8 +41,8 @@ if {$stage eq ""} {
     exit 1
 }
 set database build/$level/$stage.odb
-set tree [expr {$best >= 4}]
-set routed [expr {$best >= 5 && [regexp {route|final} $stage]}]
+set tree [expr {[lindex $best 0] >= 4}]
+set routed [expr {[lindex $best 0] >= 6 || [regexp {route|eco|final} $stage]}]
 
 # Extraction by the sign-off command
 # Its netlist and SPEF are taken when they are newer than the flow's last

@@ -131,11 +131,14 @@ module evcat_record_queue (
                 2'd1: begin
                     fetch_step <= 2'd2;
                 end
+                // Each read register drives one holding bit, so the first
+                // word goes into the low half and moves up with the second.
                 2'd2: begin
-                    hold[63:32] <= read_word;
+                    hold[31:0] <= read_word;
                     fetch_step <= 2'd3;
                 end
                 default: begin
+                    hold[63:32] <= hold[31:0];
                     hold[31:0] <= read_word;
                     hold_full <= 1'b1;
                     fetch_step <= 2'd0;

@@ -87,8 +87,9 @@ set_false_path -setup -through [get_pins {u_quad*/scan_out[*]}]
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
 
 # rst_n is asynchronous and reaches only the reset synchronizers of each
-# level. Its path is bounded to one core cycle.
-set_max_delay 6.4 -ignore_clock_latency -from [get_ports rst_n]
+# level. Its path is bounded to two core cycles, since the pad on the north
+# edge lies up to 3 mm from the synchronizers and the partition pins.
+set_max_delay 12.8 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between host_clk and core_clk

@@ -8,11 +8,11 @@ SHELL := /bin/bash
 QUAD_RTL = $(sort $(wildcard rtl/common/*.v rtl/quad/*.v))
 CHIP_RTL = $(sort $(wildcard rtl/common/*.v rtl/chip/*.v))
 
-LAYOUT_COMMON = $(sort $(wildcard layout/common/*.tcl))
+LAYOUT_COMMON = layout/common/kit.tcl layout/common/scan.tcl
 
 .PHONY: all quad chip FORCE
 all: quad chip
-quad: quad-place
+quad: quad-gds quad-views
 chip: chip-place
 FORCE:
 
@@ -28,19 +28,39 @@ $(1): $(2) FORCE
 endef
 
 # $(call layout_stage,LEVEL,SCRIPT,INPUTS,OUTPUT)
+# SCRIPT is a stage of layout/LEVEL, or a path for a stage that both
+# levels share.
 define layout_stage
-build/$(1)/.stamp/$(4): $(3) layout/$(1)/$(2).tcl $(LAYOUT_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
+build/$(1)/.stamp/$(4): $(3) $(if $(findstring /,$(2)),$(2),layout/$(1)/$(2).tcl) $(LAYOUT_COMMON) $(wildcard constraints/$(1)/*.sdc) FORCE
 	@mkdir -p $$(@D)
 	@{ echo '$(PNR)'; echo '$(TOOL_VERSIONS)'; sha256sum $$(filter-out FORCE,$$^); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 build/$(1)/$(4).odb: build/$(1)/.stamp/$(4)
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	@echo "$(1): $(2)"
-	@LEVEL=$(1) $(PNR) layout/$(1)/$(2).tcl > build/$(1)/logs/$(4).log 2>&1 \
+	@echo "$(1): $(4)"
+	@LEVEL=$(1) $(PNR) $(if $(findstring /,$(2)),$(2),layout/$(1)/$(2).tcl) > build/$(1)/logs/$(4).log 2>&1 \
 	  || { tail -40 build/$(1)/logs/$(4).log; exit 1; }
 	@test -s $$@
 endef
+
+# GDS of a routed level, with the kit's layouts of its cells
+# $(call stream_rule,LEVEL,TOP,LEFS,GDS_FILES,OUTPUT)
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+define stream_rule
+$(eval $(call stamp_rule,build/$(1)/.stamp/stream,build/$(1)/6_final.odb layout/common/stream.py $(filter build/%,$(3) $(4)),klayout $(3) $(4)))
+$(5): build/$(1)/.stamp/stream
+	@echo "$(1): GDS"
+	@klayout -zz -r layout/common/stream.py -rd design=build/$(1)/final.def -rd out=$$@ -rd top=$(2) \
+	  -rd lefs="$(KIT_LEFS) $(3)" -rd gds="$(4)" \
+	  > build/$(1)/logs/stream.log 2>&1 || { tail -20 build/$(1)/logs/stream.log; exit 1; }
+endef
+
+QUAD_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+QUAD_LEFS = $(foreach m,$(QUAD_SRAMS),$(KIT_LIBS)/sg13g2_sram/lef/$(m).lef)
+QUAD_GDS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(QUAD_SRAMS),$(KIT_LIBS)/sg13g2_sram/gds/$(m).gds)
 
 # Partition
 QUAD_SYNTH_INPUTS = $(QUAD_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(wildcard constraints/quad/*.sdc)
@@ -56,9 +76,15 @@ $(eval $(call layout_stage,quad,floorplan,build/quad/1_synth.v,2_1_floorplan))
 $(eval $(call layout_stage,quad,scan,build/quad/2_1_floorplan.odb,2_2_scan))
 $(eval $(call layout_stage,quad,pdn,build/quad/2_2_scan.odb,2_3_pdn))
 $(eval $(call layout_stage,quad,place,build/quad/2_3_pdn.odb,3_place))
+$(eval $(call layout_stage,quad,cts,build/quad/3_place.odb,4_cts))
+$(eval $(call layout_stage,quad,grt,build/quad/4_cts.odb,5_grt))
+$(eval $(call layout_stage,quad,route,build/quad/5_grt.odb,5_route))
+$(eval $(call layout_stage,quad,layout/common/eco.tcl,build/quad/5_route.odb,5_eco))
+$(eval $(call layout_stage,quad,final,build/quad/5_eco.odb,6_final))
+$(eval $(call stream_rule,quad,evcat_quad,$(QUAD_LEFS),$(QUAD_GDS),build/quad/final.gds))
 
-# Partition views for the top, one corner a session
-QUAD_VIEW_INPUTS = build/quad/3_place.odb layout/quad/views.tcl $(LAYOUT_COMMON) $(wildcard constraints/quad/*.sdc)
+# Partition views for the top, one corner a session, from the routed partition
+QUAD_VIEW_INPUTS = build/quad/6_final.odb layout/quad/views.tcl $(LAYOUT_COMMON) $(wildcard constraints/quad/*.sdc)
 $(eval $(call stamp_rule,build/quad/.stamp/views,$(QUAD_VIEW_INPUTS),$(PNR)))
 QUAD_VIEWS = build/quad/views/evcat_quad.lef $(foreach corner,slow typ fast,build/quad/views/evcat_quad_$(corner).lib)
 $(QUAD_VIEWS) &: build/quad/.stamp/views
@@ -86,19 +112,30 @@ $(eval $(call layout_stage,chip,pdn,build/chip/2_2_scan.odb,2_3_pdn))
 $(eval $(call layout_stage,chip,place,build/chip/2_3_pdn.odb,3_place))
 
 # Pictures
-build/%/3_place.png: build/%/3_place.odb layout/common/picture.tcl
-	@LEVEL=$* DEF=build/$*/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit layout/common/picture.tcl > build/$*/logs/picture.log 2>&1
+# $(call picture_rule,STAGE)
+define picture_rule
+build/%/$(1).png: build/%/$(1).odb layout/common/picture.tcl
+	@LEVEL=$$* DEF=build/$$*/$(1).def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit layout/common/picture.tcl > build/$$*/logs/picture_$(1).log 2>&1
+endef
+$(foreach stage,3_place 4_cts 5_route 6_final,$(eval $(call picture_rule,$(stage))))
 
 # Stage targets
-.PHONY: quad-synth quad-floorplan quad-scan quad-pdn quad-place quad-picture quad-views
+.PHONY: quad-synth quad-floorplan quad-scan quad-pdn quad-place quad-cts quad-grt quad-route quad-eco quad-final \
+  quad-gds quad-views quad-picture
 quad-synth: build/quad/1_synth.v
 quad-floorplan: build/quad/2_1_floorplan.odb
 quad-scan: build/quad/2_2_scan.odb
 quad-pdn: build/quad/2_3_pdn.odb
 quad-place: build/quad/3_place.odb
-quad-picture: build/quad/3_place.png
+quad-cts: build/quad/4_cts.odb
+quad-grt: build/quad/5_grt.odb
+quad-route: build/quad/5_route.odb
+quad-eco: build/quad/5_eco.odb
+quad-final: build/quad/6_final.odb
+quad-gds: build/quad/final.gds
 quad-views: $(QUAD_VIEWS)
+quad-picture: build/quad/3_place.png build/quad/5_route.png
 
 .PHONY: chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-picture
 chip-synth: build/chip/1_synth.v
@@ -107,6 +144,37 @@ chip-scan: build/chip/2_2_scan.odb
 chip-pdn: build/chip/2_3_pdn.odb
 chip-place: build/chip/3_place.odb
 chip-picture: build/chip/3_place.png
+
+# Everything, both levels to GDS with the partition's views and pictures
+.PHONY: flow
+flow: quad-gds quad-views quad-picture chip-place chip-picture
+
+# Early sign-off of each level's constraints on its placed DEF
+.PHONY: early-quad early-chip
+early-quad: build/quad/3_place.odb
+	signoff run signoff/quad.toml --early build/quad/3_place.def --out build/signoff/quad.early
+early-chip: build/chip/3_place.odb
+	signoff run signoff/chip.toml --early build/chip/3_place.def --out build/signoff/chip.early
+
+# CI flow: both levels through detailed routing, as far as each goes, then
+# each routed level in both modes at the slow and fast corners
+.PHONY: ci-flow
+ci-flow:
+	@status=0; \
+	$(MAKE) --no-print-directory quad-route quad-views || status=1; \
+	$(MAKE) --no-print-directory chip-place || status=1; \
+	for level in quad chip; do \
+	  test -f build/$$level/5_route.odb || continue; \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      log=build/$$level/logs/route_check_$${mode}_$$corner.log; \
+	      LEVEL=$$level MODE=$$mode CORNER=$$corner $(PNR) layout/common/route_check.tcl > $$log 2>&1 \
+	        || status=1; \
+	      grep -E '^(PASS|FAIL|PENDING) ' $$log || { tail -20 $$log; status=1; }; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
 
 .PHONY: clean-quad clean-chip
 clean-quad:

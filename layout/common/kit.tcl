@@ -3,7 +3,7 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set level $::env(LEVEL)
-set build build/$level
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
 
 # Liberty corners of the cells, SRAMs and pads
 set corners {
@@ -48,27 +48,132 @@ proc read_kit_lefs {} {
     }
 }
 
-proc read_kit_liberty {{corner slow}} {
+proc read_kit_liberty {{corner slow} {scene ""}} {
     global kit corners sram_macros level
     lassign [dict get $corners $corner] cells srams pads
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    set to [expr {$scene eq "" ? {} : [list -corner $scene]}]
+    read_liberty {*}$to $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
     if {$level eq "chip"} {
-        read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
-        read_liberty build/quad/views/evcat_quad_$corner.lib
+        read_liberty {*}$to $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
+        read_liberty {*}$to build/quad/views/evcat_quad_$corner.lib
     }
     foreach macro $sram_macros {
-        read_liberty $kit/sg13g2_sram/lib/${macro}_$srams.lib
+        read_liberty {*}$to $kit/sg13g2_sram/lib/${macro}_$srams.lib
     }
 }
 
-# Reads the previous stage's database with its timing views and constraints
-proc open_stage {name} {
+# Reads the previous stage's database with its timing views and constraints.
+# From the clock tree on, both the slow and the fast corner are loaded, so
+# that hold is repaired where it binds. With tree set, the constraints are
+# read with the tree built, and port delays count from the mean clock arrival.
+proc open_stage {name {scenes slow} {tree 0}} {
     global build level platform dont_use_cells
-    read_kit_liberty
+    if {[llength $scenes] > 1} {
+        define_corners {*}$scenes
+        foreach scene $scenes {
+            read_kit_liberty $scene $scene
+        }
+    } else {
+        read_kit_liberty $scenes
+    }
     read_db $build/$name.odb
+    if {$tree} {
+        set ::clock_tree_built 1
+    }
     read_sdc constraints/$level/func.sdc
+    if {$tree} {
+        set_propagated_clock [all_clocks]
+    }
     source $platform/setRC.tcl
     set_dont_use $dont_use_cells
+    set_opt_config -keep_port_buffers 1
+}
+
+# Electrical repair for both modes. scan_en and test_mode are constant in
+# the functional constraints, but sign-off holds their trees to the slew
+# and load limits in shift mode too, so they are set free for the repair.
+proc repair_design_both_modes {args} {
+    set modes [get_ports {test_mode scan_en}]
+    unset_case_analysis $modes
+    repair_design -case_ports {*}$args
+    set_case_analysis 0 $modes
+}
+
+# Mean latest arrival of a clock's rising edge at its registers' clock
+# pins, leaving out SRAMs and partitions
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$count ? $total / $count : 0.0}
+}
+
+# Detailed routing starts only from global routes without overflow and
+# with setup within 0.1 ns of met, since the router can mend neither.
+proc check_route_entry {} {
+    if {![check_routability]} {
+        error "the global routes overflow, so the design is not routed"
+    }
+    set slack [sta::worst_slack -max]
+    if {$slack < -0.1} {
+        error "setup misses by [format %.3f $slack] ns on the global routes, so the design is not routed"
+    }
+}
+
+# Extracted parasitics as sign-off reads them. The kit's rules are
+# nominal, and sign-off scales their capacitance by 1.12 at the slow
+# corner and 0.88 at the fast one, the spread of the kit's other rules.
+proc extract_for_corners {scenes} {
+    global build platform
+    set scales {slow 1.12 typ 1.0 fast 0.88}
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/extracted.spef
+    set file [open $build/extracted.spef]
+    set text [read $file]
+    close $file
+    foreach scene $scenes {
+        set scaled $build/extracted_$scene.spef
+        set file [open $scaled w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $scales $scene] PF"]
+        close $file
+        if {[llength $scenes] > 1} {
+            read_spef -corner $scene $scaled
+        } else {
+            read_spef $scaled
+        }
+    }
+}
+
+# Timing and size of a routed stage on extracted wires
+proc report_routed_stage {name} {
+    global build
+    extract_for_corners {slow fast}
+    report_design_area
+    report_clock_skew -digits 3
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {fanout capacitance slew input_pin} -digits 3 > $build/reports/${name}_setup.rpt
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 \
+        > $build/reports/${name}_hold.rpt
+}
+
+# Hand-off files of a routed level, fillers left out of the netlist
+proc write_final_views {} {
+    global build platform
+    write_def $build/final.def
+    write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build/final.v
+    write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build/final_pg.v
+    write_sdc -no_timestamp $build/final.sdc
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/final.spef
 }
 
 proc save_stage {name} {
@@ -89,4 +194,25 @@ proc make_cell_tracks {} {
 
 proc snap {value grid} {
     expr {round($value / $grid) * $grid}
+}
+
+# Puts an antenna diode on a net at a point in microns, held inside the
+# core; detailed placement then legalizes it.
+proc add_diode {net x y} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set core [$block getCoreArea]
+    set x [expr {min(max(round($x * $units), [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(round($y * $units), [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_diode
+    set suffix 0
+    while {[$block findInst $name$suffix] ne "NULL"} {
+        incr suffix
+    }
+    set inst [odb::dbInst_create $block $master $name$suffix]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
 }

@@ -13,7 +13,7 @@ LAYOUT_COMMON = layout/common/kit.tcl layout/common/scan.tcl
 .PHONY: all quad chip FORCE
 all: quad chip
 quad: quad-gds quad-views
-chip: chip-place
+chip: chip-gds
 FORCE:
 
 # Content stamps
@@ -61,6 +61,12 @@ endef
 QUAD_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 QUAD_LEFS = $(foreach m,$(QUAD_SRAMS),$(KIT_LIBS)/sg13g2_sram/lef/$(m).lef)
 QUAD_GDS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(QUAD_SRAMS),$(KIT_LIBS)/sg13g2_sram/gds/$(m).gds)
+
+CHIP_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CHIP_LEFS = $(foreach m,$(CHIP_SRAMS),$(KIT_LIBS)/sg13g2_sram/lef/$(m).lef) \
+  $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef build/quad/views/evcat_quad.lef
+CHIP_GDS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(CHIP_SRAMS),$(KIT_LIBS)/sg13g2_sram/gds/$(m).gds) \
+  $(KIT_LIBS)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds build/quad/final.gds
 
 # Partition
 QUAD_SYNTH_INPUTS = $(QUAD_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(wildcard constraints/quad/*.sdc)
@@ -110,6 +116,12 @@ $(eval $(call layout_stage,chip,floorplan,build/chip/1_synth.v $(QUAD_VIEWS),2_1
 $(eval $(call layout_stage,chip,scan,build/chip/2_1_floorplan.odb,2_2_scan))
 $(eval $(call layout_stage,chip,pdn,build/chip/2_2_scan.odb,2_3_pdn))
 $(eval $(call layout_stage,chip,place,build/chip/2_3_pdn.odb,3_place))
+$(eval $(call layout_stage,chip,cts,build/chip/3_place.odb,4_cts))
+$(eval $(call layout_stage,chip,grt,build/chip/4_cts.odb,5_grt))
+$(eval $(call layout_stage,chip,route,build/chip/5_grt.odb,5_route))
+$(eval $(call layout_stage,chip,layout/common/eco.tcl,build/chip/5_route.odb,5_eco))
+$(eval $(call layout_stage,chip,final,build/chip/5_eco.odb,6_final))
+$(eval $(call stream_rule,chip,evcat_chip,$(CHIP_LEFS),$(CHIP_GDS),build/chip/6_final.gds))
 
 # Pictures
 # $(call picture_rule,STAGE)
@@ -137,17 +149,24 @@ quad-gds: build/quad/final.gds
 quad-views: $(QUAD_VIEWS)
 quad-picture: build/quad/3_place.png build/quad/5_route.png
 
-.PHONY: chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-picture
+.PHONY: chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-cts chip-grt chip-route chip-eco \
+  chip-final chip-gds chip-picture
 chip-synth: build/chip/1_synth.v
 chip-floorplan: build/chip/2_1_floorplan.odb
 chip-scan: build/chip/2_2_scan.odb
 chip-pdn: build/chip/2_3_pdn.odb
 chip-place: build/chip/3_place.odb
-chip-picture: build/chip/3_place.png
+chip-cts: build/chip/4_cts.odb
+chip-grt: build/chip/5_grt.odb
+chip-route: build/chip/5_route.odb
+chip-eco: build/chip/5_eco.odb
+chip-final: build/chip/6_final.odb
+chip-gds: build/chip/final.gds
+chip-picture: build/chip/3_place.png build/chip/5_route.png
 
 # Everything, both levels to GDS with the partition's views and pictures
 .PHONY: flow
-flow: quad-gds quad-views quad-picture chip-place chip-picture
+flow: quad-gds quad-views quad-picture chip-gds chip-picture
 
 # Early sign-off of each level's constraints on its placed DEF
 .PHONY: early-quad early-chip
@@ -162,7 +181,7 @@ early-chip: build/chip/3_place.odb
 ci-flow:
 	@status=0; \
 	$(MAKE) --no-print-directory quad-route quad-views || status=1; \
-	$(MAKE) --no-print-directory chip-place || status=1; \
+	$(MAKE) --no-print-directory chip-route || status=1; \
 	for level in quad chip; do \
 	  test -f build/$$level/5_route.odb || continue; \
 	  for mode in func shift; do \

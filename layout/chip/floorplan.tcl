@@ -136,16 +136,32 @@ set row_end_x [expr {$die_width - $ring_offset - $pad_depth}]
 set row_end_y [expr {$die_height - $ring_offset - $pad_depth}]
 
 # Places pads in the given order along a row, as one group centred on a
-# point and kept between two bounds; returns where the group ends.
+# point and kept between two bounds; returns where the group ends. The
+# kit's supply pads break its rules where they abut another pad, so a gap
+# for an I/O filler is left on each side of a supply pad within a group.
+# Pads stand on whole microns, the I/O rows' site.
+set supply_gap 10.0
+set supply_masters {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
 proc place_pad_group {row names centre low high} {
-    global pad_pitch
-    set length [expr {[llength $names] * $pad_pitch}]
-    set start [expr {min(max($centre - $length / 2, $low), $high - $length)}]
+    global pad_pitch supply_gap supply_masters
+    set block [ord::get_db_block]
+    set offsets {}
+    set length 0.0
+    set previous 0
     foreach name $names {
-        place_pad -row $row -location $start $name
-        set start [expr {$start + $pad_pitch}]
+        set supply [expr {[[[$block findInst $name] getMaster] getName] in $supply_masters}]
+        if {[llength $offsets] && ($supply || $previous)} {
+            set length [expr {$length + $supply_gap}]
+        }
+        lappend offsets $length
+        set length [expr {$length + $pad_pitch}]
+        set previous $supply
     }
-    return $start
+    set start [expr {floor(min(max($centre - $length / 2, ceil($low)), floor($high) - $length))}]
+    foreach name $names offset $offsets {
+        place_pad -row $row -location [expr {$start + $offset}] $name
+    }
+    return [expr {$start + $length}]
 }
 
 proc pad_names {pattern} {

@@ -533,7 +533,8 @@
     return -1;
   endfunction
 
-  // Edge events with a corner away from the clipped part, right after two events with fresh patches
+  // Edge events with a corner away from the clipped part, right after two events with fresh patches.
+  // Each edge event comes twice, so that both engines see it.
   task automatic send_clipped_cases();
     bit row[QUADRANT_SIZE];
     int px;
@@ -562,6 +563,7 @@
       send_event(32, 32, 1);
       send_event(32, 32, 0);
       send_event(px, py, 1);
+      send_event(px, py, 1);
     end
     finish_run();
   endtask
@@ -574,7 +576,8 @@
     cases = 160;
     void'($value$plusargs("cases=%d", cases));
 
-    // Clipped patch registers hold whatever the engine read before, here a fully fresh patch
+    // A clipped pixel whose register holds 0 or a recent time would look fresh under this window,
+    // because the times stay within the first 16,000 ticks
     set_ages(16383, 16000);
     start_surface(500);
     send_clipped_cases();

@@ -280,7 +280,15 @@
     $display("FIGURE flows %0d", flows_seen);
   endtask
 
-  // Line-rate overload of the FIFO
+  // Line-rate overload of the FIFO: TIME, ROW, BASE and a 12-event VECTOR, one word every 40 ns
+  task automatic send_burst_group();
+    wait (lane_queue.size() < 4);
+    send_time(now_ticks + 2);
+    send(row_word(int'($urandom_range(63))));
+    send(base_word(int'($urandom_range(60)), 1'($urandom_range(1))));
+    send(vector_word($urandom_range(7) == 0 ? 12'($urandom) | 12'h001 : 12'hFFF));
+  endtask
+
   task automatic run_overflow();
     int unsigned burst_end;
     int          first;
@@ -288,8 +296,6 @@
     logic [31:0] dropped;
     logic [31:0] gaps;
     int          burst_cycles;
-    int          row;
-    int          base;
     int          final_region;
     int          drop_low;
     int          drop_high;
@@ -300,17 +306,9 @@
     start_poller();
     skips_allowed = 1;
 
-    // TIME, ROW, BASE and a 12-event VECTOR, one word every 40 ns
     burst_end = cycle + burst_cycles;
-    while (cycle < burst_end) begin
-      wait (lane_queue.size() < 4);
-      row = int'($urandom_range(63));
-      base = int'($urandom_range(60));
-      send_time(now_ticks + 2);
-      send(row_word(row));
-      send(base_word(base, 1'($urandom_range(1))));
-      send(vector_word($urandom_range(7) == 0 ? 12'($urandom) | 12'h001 : 12'hFFF));
-    end
+    while (cycle < burst_end)
+      send_burst_group();
     drain();
     stop_poller();
 
@@ -372,6 +370,23 @@
 
     // Decoder rules after the overload: a sensor GAP, invalid state, ignored bits and types
     send_decoder_rules();
+    finish_run();
+
+    // rst_n while the write side drops: both counters restart from 0 and stay there under light traffic
+    skips_allowed = 1;
+    start_poller();
+    while (dropped_seen <= dropped)
+      send_burst_group();
+    stop_poller();
+    wait (lane_queue.size() <= 1);
+    reset_in_traffic();
+    skips_allowed = 0;
+    repeat (40) begin
+      throttle(30);
+      send_traffic_group(2);
+      expect_read(REG_DROPPED_WORDS, 32'd0, "DROPPED_WORDS after rst_n");
+      expect_read(REG_GAP_WORDS, 32'd0, "GAP_WORDS after rst_n");
+    end
     finish_run();
   endtask
 
@@ -734,13 +749,20 @@
 
   // rst_n for its minimum 400 ns in mid-traffic: events in flight are lost, registers and counters return to reset
   task automatic chip_reset_in_traffic();
-    logic [31:0] value;
     repeat (10) begin
       throttle(30);
       send_traffic_group(2);
     end
     wait (lane_queue.size() <= 1);
+    reset_in_traffic();
+    repeat (10) begin
+      throttle(30);
+      send_traffic_group(2);
+    end
+  endtask
 
+  task automatic reset_in_traffic();
+    logic [31:0] value;
     @(negedge core_clk);
     monitor_on = 0;
     rst_n = 0;
@@ -770,12 +792,14 @@
             $sformatf("register %0d read %0h after rst_n", a, value));
     end
 
+    dropped_seen = 0;
+    gaps_seen = 0;
     send(single_word(3, 1));
     start_surface(now_ticks + 3);
-    repeat (10) begin
-      throttle(30);
-      send_traffic_group(2);
-    end
+
+    // Events still waiting at the reset never come out
+    if (next_event < segment_first_event)
+      next_event = segment_first_event;
   endtask
 
   // Registers

@@ -166,14 +166,19 @@ module evcat_quad_tb;
     void'(expected_decoder.decode(word));
   endfunction
 
-  // Each word takes two lane cycles; data changes 5 ns before each edge, so it is centred on it
+  // Each word takes two lane cycles; data changes 5 ns before each edge, so it is centred on it.
+  // With lane_on_core set, lane_clk stops and the data is centred on the core_clk edges instead.
+  bit lane_on_core = 0;
+
   initial begin
     logic [15:0] word;
     bit          second;
+    bit          on_core;
     word = '0;
     second = 0;
     #(lane_offset);
     forever begin
+      on_core = lane_on_core;
       if (!lane_busy && lane_queue.size() > 0 && $realtime + 5.0 >= lane_queue[0].not_before) begin
         word = lane_queue.pop_front().word;
         lane_busy = 1;
@@ -181,19 +186,28 @@ module evcat_quad_tb;
       end
       lane_frame = lane_busy && !second;
       lane_data = !lane_busy ? 4'h0 : second ? word[7:4] : word[15:12];
-      #5.0;
-      lane_clk = 1;
-      #5.0;
+      if (on_core) begin
+        @(posedge core_clk);
+        #(core_period / 4);
+      end else begin
+        #5.0;
+        lane_clk = 1;
+        #5.0;
+      end
       lane_data = !lane_busy ? 4'h0 : second ? word[3:0] : word[11:8];
-      #5.0;
-      lane_clk = 0;
+      if (on_core) begin
+        @(negedge core_clk);
+      end else begin
+        #5.0;
+        lane_clk = 0;
+      end
       if (lane_busy && second) begin
         lane_busy = 0;
         word_ended(word);
       end else if (lane_busy) begin
         second = 1;
       end
-      #5.0;
+      #(on_core ? core_period / 4 : 5.0);
     end
   end
 
@@ -565,6 +579,7 @@ module evcat_quad_tb;
       "edges":      run_edges();
       "lane_reset": run_lane_reset();
       "registers":  run_registers();
+      "test_mode":  run_test_mode();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE latency_cycles %0d", max_latency);

@@ -802,6 +802,59 @@
       next_event = segment_first_event;
   endtask
 
+  // Lane capture on core_clk in test mode, with rst_n high and scan_en low
+  task automatic set_test_mode(bit value);
+    wait (lane_queue.size() == 0 && !lane_busy);
+    if (value) begin
+      lane_on_core = 1;
+      wait_cycles(4);
+    end
+
+    // Both clocks are low at the switch
+    @(negedge core_clk);
+    #(core_period / 8);
+    test_mode = value;
+    lane_on_core = value;
+    wait_cycles(4);
+  endtask
+
+  task automatic run_test_mode();
+    int corners_before;
+    int words_before;
+
+    start_surface(400);
+    repeat (10) begin
+      throttle(30);
+      send_traffic_group(2);
+    end
+    drain();
+
+    // A corner and random traffic, every word taken on core_clk
+    set_test_mode(1);
+    corners_before = corners_seen;
+    words_before = words_sent;
+    send_time(now_ticks + 20);
+    send_wedge(40, 20, -1, 1);
+    send_time(now_ticks + 5);
+    send_event(40, 20, 1);
+    finish_run();
+    check(corners_seen > corners_before, "no corner from the words taken in test mode");
+    repeat (30) begin
+      throttle(30);
+      send_traffic_group(2);
+    end
+    finish_run();
+    $display("FIGURE test_mode_words %0d", words_sent - words_before);
+
+    // Back on lane_clk
+    set_test_mode(0);
+    repeat (10) begin
+      throttle(30);
+      send_traffic_group(2);
+    end
+    finish_run();
+  endtask
+
   // Registers
   task automatic expect_read(int address, logic [31:0] expected, string what);
     logic [31:0] value;

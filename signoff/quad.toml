@@ -78,3 +78,30 @@ output_ns = [0.0, 15.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Lockup latches end each scan segment and mark each change of clock tree.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches added by the layout flow's chain stitching"
+
+# AGE_LIMIT and FRESH_WINDOW are 14-bit registers behind a 16-bit write port.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "no partition register has bits 14 and 15; the write port is 16 bits wide for the chip's register map"
+
+# Lane FIFO pointers and the lane's drop and gap counts cross as Gray codes
+# through two-stage synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane.u_read.read_gray", "u_lane.u_write.drop_gray", "u_lane.u_write.gap_gray", "u_lane.u_write.write_gray"]
+reason = "Gray-coded FIFO pointers and counts, one bit changes per step"
+
+# The pad reset, the lane reset bit and the write side's up flag release
+# their domains through reset synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_lane.lane_reset_held", "u_lane.u_write.side_up"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in the receiving domain"

@@ -81,7 +81,10 @@ set_input_delay -clock core_clk 16.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk 16.0 [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
-set_false_path -setup -through [get_pins {u_quad*/scan_out[*]}]
+set_false_path -setup -through [get_pins {u_quad*/scan_out[*]}] -to [get_clocks {core_clk tx_clk2x tx_clk_toggle}]
+# Where the top segment enters the host receiver, the crossing keeps a
+# bound of two core cycles, since u_quad3's scan pins lie 2 mm from it.
+set_max_delay 12.8 -ignore_clock_latency -through [get_pins {u_quad*/scan_out[*]}] -to [get_clocks host_clk]
 
 # Reset
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]

@@ -64,3 +64,14 @@ clocks. A dash means the stage was not reached.
      - \-
      - 643,722
      - :doc:`r2-first-placement`
+   * - R3
+     - 461a228
+     - quad
+     - sign-off (routed, GDS)
+     - +0.166
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 654,523
+     - :doc:`r3-partition-first-signoff`

@@ -12,6 +12,7 @@ module evcat_chip_tb;
   localparam real INIT_NS = 1800.0;
   localparam real RESET_NS = 400.0;
   localparam real LANE_RESET_SETTLE = 320.0;
+  localparam int OVERRUN_PACKETS = 24;
 
   // Clocks and pins
   real core_period;
@@ -288,7 +289,9 @@ module evcat_chip_tb;
   // Word stream helpers
   function automatic logic [15:0] filler_word();
     logic [3:0] kinds[10] = '{4'h1, 4'h5, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hF};
-    return {kinds[next_random() % 10], 12'(next_random())};
+    logic [3:0] kind;
+    kind = kinds[next_random() % 10];
+    return {kind, 12'(next_random())};
   endfunction
 
   task automatic lane_time_advance(int n, int ticks);
@@ -321,11 +324,25 @@ module evcat_chip_tb;
     lane_word(n, vector_word(mask));
   endtask
 
+  // Each random draw is its own statement, so every simulator makes the same stream
+  task automatic lane_random_line(int n, logic [11:0] mask);
+    int y;
+    int base;
+    bit polarity;
+    y = random_range(0, 63);
+    base = random_range(0, 52);
+    polarity = next_random() % 2;
+    lane_line(n, y, base, polarity, mask);
+  endtask
+
   task automatic lane_random_traffic(int n, int groups);
+    logic [11:0] mask;
     for (int i = 0; i < groups; i++) begin
       if (i % 4 == 0)
         lane_time_advance(n, random_range(1, 40));
-      lane_line(n, random_range(0, 63), random_range(0, 52), next_random() % 2, 12'(next_random()) & 12'(next_random()));
+      mask = 12'(next_random());
+      mask &= 12'(next_random());
+      lane_random_line(n, mask);
     end
   endtask
 
@@ -714,7 +731,7 @@ module evcat_chip_tb;
       lane_time_advance(n, 0);
       for (int i = 0; i < 64; i++) begin
         lane_time_advance(n, random_range(1, 6));
-        lane_line(n, random_range(0, 63), random_range(0, 52), next_random() % 2, 12'hFFF);
+        lane_random_line(n, 12'hFFF);
       end
     end
 
@@ -836,6 +853,17 @@ module evcat_chip_tb;
     packet.frame_nibbles = MAX_NIBBLES + 1;
     send_packet(packet);
     check_register(ADDR_MALFORMED + CAUSE_FRAME);
+
+    // Frames that end inside a field fail that field's own check
+    packet = read_packet(receiver.expected_sequence, ADDR_SCRATCH);
+    packet.frame_nibbles = 1;
+    send_packet(packet);
+    packet.frame_nibbles = 5;
+    send_packet(packet);
+    packet.frame_nibbles = 12;
+    send_packet(packet);
+    for (int c = 0; c < CAUSES; c++)
+      check_register(ADDR_MALFORMED + 16'(c));
 
     // A bad check, then a good check with the wrong number, which resynchronizes
     words.delete();
@@ -982,6 +1010,57 @@ module evcat_chip_tb;
       fail($sformatf("%0d corners, but %0d received and %0d dropped", total_corners, received_corners, dropped));
     skipped_corners = dropped;
     check_counters();
+
+    // A read while the output path is held in reset waits for the release, and writes go past it
+    host_write(ADDR_CONTROL, 32'd1);
+    host_read(ADDR_SCRATCH + 5);
+    host_write(ADDR_SCRATCH + 6, 32'h0606_0606);
+    host_write(ADDR_CONTROL, 32'd0);
+    wait_replies();
+    check_register(ADDR_SCRATCH + 6);
+
+    // A second read waits behind the first, so the host FIFO fills and further packets overrun
+    host_write(ADDR_CONTROL, 32'd1);
+    host_read(ADDR_SCRATCH + 6);
+    host_read(ADDR_SCRATCH + 7, 0);
+    void'(pending_address.pop_back());
+    void'(pending_value.pop_back());
+    void'(pending_compare.pop_back());
+    begin
+      logic [31:0] words[$];
+      logic [7:0] first_sequence;
+      words.push_back(32'hDEAD_0007);
+      first_sequence = receiver.expected_sequence;
+      for (int i = 0; i < OVERRUN_PACKETS; i++)
+        send_nibbles(write_packet(first_sequence + 8'(i), ADDR_SCRATCH + 7, words).nibbles());
+    end
+
+    // A break discards what waits in the FIFO, and a write with sequence 0 releases the output path
+    #1000;
+    host_break();
+    host_write(ADDR_CONTROL, 32'd0);
+    wait_replies();
+    check_register(ADDR_SCRATCH + 7);
+
+    // The contract gives no FIFO depth: past it, OVERRUN and SEQUENCE alternate, OVERRUN first
+    begin
+      logic [31:0] sequence_faults;
+      logic [31:0] overruns;
+      int accepted;
+      read_now(ADDR_MALFORMED + CAUSE_SEQUENCE, sequence_faults);
+      read_now(ADDR_MALFORMED + CAUSE_OVERRUN, overruns);
+      sequence_faults -= registers.malformed[CAUSE_SEQUENCE];
+      accepted = OVERRUN_PACKETS - int'(overruns) - int'(sequence_faults);
+      $display("overrun: %0d writes held, %0d overrun, %0d out of sequence", accepted, overruns, sequence_faults);
+      checks++;
+      if (overruns == 0 || overruns < sequence_faults || overruns > sequence_faults + 1 || accepted < 8)
+        fail($sformatf("%0d packets behind a waiting read: %0d overrun and %0d out of sequence", OVERRUN_PACKETS,
+                       overruns, sequence_faults));
+      registers.malformed[CAUSE_SEQUENCE] += 8'(sequence_faults);
+      registers.malformed[CAUSE_OVERRUN] = 8'(overruns);
+    end
+    for (int c = 0; c < CAUSES; c++)
+      check_register(ADDR_MALFORMED + 16'(c));
   endtask
 
   task automatic run_resets();

@@ -254,6 +254,7 @@ package evcat_chip_model_pkg;
     int pointer;
     int replacements;
     int match_count;
+    int ties;
 
     function new();
       reset();
@@ -270,6 +271,7 @@ package evcat_chip_model_pkg;
       pointer = 0;
       replacements = 0;
       match_count = 0;
+      ties = 0;
     endfunction
 
     // Mean of two 13-bit flows: 14-bit sum, arithmetic shift right by one
@@ -291,6 +293,7 @@ package evcat_chip_model_pkg;
       int best = -1;
       int best_distance = 0;
       int free_track = -1;
+      bit tie = 0;
       for (int i = 0; i < TRACKS; i++) begin
         int distance;
         if (!valid[i]) begin
@@ -300,12 +303,16 @@ package evcat_chip_model_pkg;
         end
         distance = ((x[i] > corner.x) ? x[i] - corner.x : corner.x - x[i])
                  + ((y[i] > corner.y) ? y[i] - corner.y : corner.y - y[i]);
+        if (distance <= radius && best >= 0 && distance == best_distance)
+          tie = 1;
         if (distance <= radius && (best < 0 || distance < best_distance)) begin
           best = i;
           best_distance = distance;
+          tie = 0;
         end
       end
       if (best >= 0) begin
+        ties += tie;
         x[best] = corner.x;
         y[best] = corner.y;
         flow_x[best] = average(flow_x[best], corner.flow_x);

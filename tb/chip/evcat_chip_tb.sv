@@ -13,6 +13,7 @@ module evcat_chip_tb;
   localparam real RESET_NS = 400.0;
   localparam real LANE_RESET_SETTLE = 320.0;
   localparam int OVERRUN_PACKETS = 24;
+  localparam int STALE_STEP = 1100;
 
   // Clocks and pins
   real core_period;
@@ -960,6 +961,18 @@ module evcat_chip_tb;
       settle();
     end
 
+    // Two tracks 8 apart, then a corner 4 from each once their own pixels are no longer fresh
+    host_write(ADDR_TRACK_RADIUS, 32'd4);
+    lane_time_advance(0, STALE_STEP);
+    lane_corner(0, 10, 40, 0, 1);
+    lane_time_advance(0, STALE_STEP);
+    lane_corner(0, 18, 40, 0, 1);
+    lane_time_advance(0, STALE_STEP);
+    lane_corner(0, 14, 40, 1, 1);
+    settle();
+    if (tracker.ties == 0)
+      fail("stimulus made no tie between two tracks");
+
     // Over 64 corners far apart: every track is used, then replaced
     host_write(ADDR_TRACK_RADIUS, 32'd2);
     for (int step = 0; step < 25; step++)
@@ -970,8 +983,8 @@ module evcat_chip_tb;
     settle();
     if (tracker.used() != TRACKS || tracker.replacements == 0)
       fail($sformatf("stimulus used %0d tracks with %0d replacements", tracker.used(), tracker.replacements));
-    $display("tracker: %0d tracks used, %0d matched, %0d replaced", tracker.used(), tracker.match_count,
-             tracker.replacements);
+    $display("tracker: %0d tracks used, %0d matched, %0d ties, %0d replaced", tracker.used(), tracker.match_count,
+             tracker.ties, tracker.replacements);
     check_counters();
   endtask
 

@@ -425,4 +425,14 @@ break           receiver, host FIFO both sides      256 ``host_clk``    nothing 
 
 No port accepts a transfer while the logic behind it is in reset. A lane
 word that ends while its lane is in reset is lost, as is a packet that ends
-during a break. The first access after a reset ends is served normally.
+during a break. A reset ends at the pin (``rst_n`` rising, ``rx_frame``
+falling after a break) or when the register write that clears its bit takes
+effect, and the first access after that is served normally: a lane word that
+starts at the next rising ``lane_clk`` edge, or a packet that starts at the
+next rising ``host_clk`` edge.
+
+The host FIFO holds 16 requests (a read, or one word of a write). Requests
+behind a read that waits for reply space wait too; a read issued while the
+output path is held in reset therefore waits until the output reset is
+released, and only a break clears the requests behind it. Register bits
+outside a register's field read as 0 and ignore writes.

@@ -434,5 +434,4 @@ next rising ``host_clk`` edge.
 The host FIFO holds 16 requests (a read, or one word of a write). Requests
 behind a read that waits for reply space wait too; a read issued while the
 output path is held in reset therefore waits until the output reset is
-released, and only a break clears the requests behind it. Register bits
-outside a register's field read as 0 and ignore writes.
+released, and only a break clears the requests behind it.

@@ -2,9 +2,9 @@
 //
 // The parser writes each request into a 16-entry FIFO of flops as the packet
 // arrives and commits the entries only when the packet proves good. A break
-// clears the parser and the write side at once and the read side through
-// the synchronized side_up flag, so no stale request reaches the core. The
-// malformed counters are Gray counters on host_clk, reset by rst_n alone,
+// clears the parser at once. The FIFO pointers are cleared through a
+// request and acknowledge handshake with the core side, so that neither
+// side ever sees the other's pointer jump back to 0. The malformed counters are Gray counters on host_clk, reset by rst_n alone,
 // and the core domain turns them back into binary.
 module evcat_host_rx (
     input  wire        host_clk,
@@ -54,7 +54,9 @@ module evcat_host_rx (
     wire [3:0]  nibble;
     wire        frame;
     wire        break_active;
-    wire        side_up;
+    wire        reset_request;
+    wire        reset_ack;
+    wire        reset_ack_host;
     wire        entry_write;
     wire [48:0] entry;
     wire        commit;
@@ -75,8 +77,7 @@ module evcat_host_rx (
         .rx_frame     (rx_frame),
         .nibble       (nibble),
         .frame        (frame),
-        .break_active (break_active),
-        .side_up      (side_up)
+        .break_active (break_active)
     );
 
     evcat_host_rx_parser u_parser (
@@ -100,19 +101,28 @@ module evcat_host_rx (
         .q     (read_gray_host)
     );
 
+    evcat_sync2 #(.WIDTH(1)) u_reset_ack_sync (
+        .clk   (host_clk),
+        .rst_n (host_rst_n),
+        .d     (reset_ack),
+        .q     (reset_ack_host)
+    );
+
     evcat_host_rx_fifo u_fifo (
-        .clk         (host_clk),
-        .rst_n       (host_rst_n),
-        .clear       (break_active),
-        .write       (entry_write),
-        .write_entry (entry),
-        .commit      (commit),
-        .rollback    (rollback),
-        .overrun     (overrun),
-        .write_gray  (write_gray),
-        .read_gray   (read_gray_host),
-        .read_index  (read_index),
-        .read_entry  (read_entry)
+        .clk           (host_clk),
+        .rst_n         (host_rst_n),
+        .break_active  (break_active),
+        .reset_request (reset_request),
+        .reset_ack     (reset_ack_host),
+        .write         (entry_write),
+        .write_entry   (entry),
+        .commit        (commit),
+        .rollback      (rollback),
+        .overrun       (overrun),
+        .write_gray    (write_gray),
+        .read_gray     (read_gray_host),
+        .read_index    (read_index),
+        .read_entry    (read_entry)
     );
 
     evcat_host_rx_count u_count (
@@ -125,7 +135,7 @@ module evcat_host_rx (
 
     // Core side
     wire [4:0]  write_gray_core;
-    wire        side_up_core;
+    wire        reset_request_core;
     wire [55:0] count_gray_core;
 
     evcat_sync2 #(.WIDTH(5)) u_write_gray_sync (
@@ -135,11 +145,11 @@ module evcat_host_rx (
         .q     (write_gray_core)
     );
 
-    evcat_sync2 #(.WIDTH(1)) u_side_up_sync (
+    evcat_sync2 #(.WIDTH(1)) u_reset_request_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
-        .d     (side_up),
-        .q     (side_up_core)
+        .d     (reset_request),
+        .q     (reset_request_core)
     );
 
     evcat_sync2 #(.WIDTH(56)) u_count_sync (
@@ -150,18 +160,19 @@ module evcat_host_rx (
     );
 
     evcat_host_rx_read u_read (
-        .clk        (core_clk),
-        .rst_n      (core_rst_n),
-        .side_up    (side_up_core),
-        .write_gray (write_gray_core),
-        .read_gray  (read_gray),
-        .read_index (read_index),
-        .read_entry (read_entry),
-        .req_valid  (req_valid),
-        .req_write  (req_write),
-        .req_addr   (req_addr),
-        .req_wdata  (req_wdata),
-        .req_take   (req_take)
+        .clk           (core_clk),
+        .rst_n         (core_rst_n),
+        .reset_request (reset_request_core),
+        .reset_ack     (reset_ack),
+        .write_gray    (write_gray_core),
+        .read_gray     (read_gray),
+        .read_index    (read_index),
+        .read_entry    (read_entry),
+        .req_valid     (req_valid),
+        .req_write     (req_write),
+        .req_addr      (req_addr),
+        .req_wdata     (req_wdata),
+        .req_take      (req_take)
     );
 
     // Malformed counts back to binary

@@ -6,8 +6,7 @@ module evcat_host_rx_line (
     input  wire       rx_frame,
     output reg  [3:0] nibble,
     output reg        frame,
-    output reg        break_active,
-    output reg        side_up
+    output reg        break_active
 );
 
     reg  [7:0] high_count;
@@ -15,16 +14,13 @@ module evcat_host_rx_line (
     // The 256th high cycle in a row starts the break
     wire break_next = frame && (break_active || (high_count == 8'd255));
 
-    // Reset by rst_n alone, so that the detector runs through a break.
-    // side_up falls with the break, a cycle before the FIFO pointers are
-    // cleared, so the core stops reading before a pointer jumps back to 0.
+    // Reset by rst_n alone, so that the detector runs through a break
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             nibble <= 4'd0;
             frame <= 1'b0;
             high_count <= 8'd0;
             break_active <= 1'b0;
-            side_up <= 1'b0;
         end else begin
             nibble <= rx_data;
             frame <= rx_frame;
@@ -34,7 +30,6 @@ module evcat_host_rx_line (
                 high_count <= high_count + 8'd1;
             end
             break_active <= break_next;
-            side_up <= !break_next;
         end
     end
 

@@ -15,45 +15,36 @@ module evcat_lane_capture (
     reg       second_cycle;
     reg [7:0] first_byte;
 
-    // Pin registers
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rise_data <= 4'd0;
-            rise_frame <= 1'b0;
-        end else begin
-            rise_data <= lane_data;
-            rise_frame <= lane_frame;
-        end
+    // Only word_valid is reset. The reset synchronizer releases two lane
+    // edges after rst_n, so the pin and assembly registers run through the
+    // reset to keep a word that starts in the first cycle after it.
+    always @(posedge clk) begin
+        rise_data <= lane_data;
+        rise_frame <= lane_frame;
     end
 
-    always @(negedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fall_data <= 4'd0;
-        end else begin
-            fall_data <= lane_data;
-        end
+    always @(negedge clk) begin
+        fall_data <= lane_data;
     end
 
     // Word assembly
     // The falling-edge register reaches these flops in half a cycle.
+    always @(posedge clk) begin
+        frame_before <= rise_frame;
+        second_cycle <= rise_frame && !frame_before;
+        if (rise_frame && !frame_before) begin
+            first_byte <= {rise_data, fall_data};
+        end
+        if (second_cycle) begin
+            word <= {first_byte, rise_data, fall_data};
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_before <= 1'b0;
-            second_cycle <= 1'b0;
-            first_byte <= 8'd0;
             word_valid <= 1'b0;
-            word <= 16'd0;
         end else begin
-            frame_before <= rise_frame;
-            word_valid <= 1'b0;
-            if (rise_frame && !frame_before) begin
-                first_byte <= {rise_data, fall_data};
-                second_cycle <= 1'b1;
-            end else if (second_cycle) begin
-                word <= {first_byte, rise_data, fall_data};
-                word_valid <= 1'b1;
-                second_cycle <= 1'b0;
-            end
+            word_valid <= second_cycle;
         end
     end
 

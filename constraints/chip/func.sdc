@@ -82,9 +82,11 @@ set_output_delay -clock core_clk 16.0 [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 set_false_path -setup -through [get_pins {u_quad*/scan_out[*]}] -to [get_clocks {core_clk tx_clk2x tx_clk_toggle}]
-# Where the top segment enters the host receiver, the crossing keeps a
-# bound of two core cycles, since u_quad3's scan pins lie 2 mm from it.
-set_max_delay 12.8 -ignore_clock_latency -through [get_pins {u_quad*/scan_out[*]}] -to [get_clocks host_clk]
+# Where a segment enters the host receiver or, inside the next partition,
+# a lane's registers, the crossing keeps a bound of two core cycles, since
+# u_quad3's scan pins lie 2 mm from the receiver.
+set_max_delay 12.8 -ignore_clock_latency -through [get_pins {u_quad*/scan_out[*]}] \
+    -to [get_clocks {host_clk lane_clk*}]
 
 # Reset
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
@@ -103,3 +105,9 @@ set_max_delay 6.4 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clo
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_max_delay 6.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
+
+# Crossing from host_clk to tx_clk2x
+# Only the top scan segment crosses here, through a lockup latch, and
+# scan_en is 0 in this mode. The bound of two core cycles keeps it timed.
+set_max_delay 12.8 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks tx_clk2x]
+set_false_path -hold -from [get_clocks host_clk] -to [get_clocks tx_clk2x]

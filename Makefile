@@ -68,6 +68,24 @@ CHIP_LEFS = $(foreach m,$(CHIP_SRAMS),$(KIT_LIBS)/sg13g2_sram/lef/$(m).lef) \
 CHIP_GDS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(CHIP_SRAMS),$(KIT_LIBS)/sg13g2_sram/gds/$(m).gds) \
   $(KIT_LIBS)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds build/quad/final.gds
 
+# Chip GDS with seal ring and fill
+# The kit's seal ring script takes its width along y, so it gets the die's
+# height as width. The kit's fill script fills the metals inside the seal
+# ring; its Activ and GatPoly step would take hours at this size and puts
+# device layers over cells, so those layers get our own fill between cells.
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+build/chip/final.gds: build/chip/6_final.gds layout/common/fill.py
+	@echo "chip: seal ring and fill"
+	@read width height < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' build/chip/final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
+	  -rd input=build/chip/6_final.gds -rd output=build/chip/sealed.gds > build/chip/logs/sealring.log 2>&1 \
+	  || { tail -20 build/chip/logs/sealring.log; exit 1; }
+	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=build/chip/metal_fill.gds -rd no_activ \
+	  build/chip/sealed.gds > build/chip/logs/metal_fill.log 2>&1 || { tail -20 build/chip/logs/metal_fill.log; exit 1; }
+	@klayout -zz -r layout/common/fill.py -rd input=build/chip/metal_fill.gds -rd output=$@ -rd margin=40 \
+	  > build/chip/logs/fill.log 2>&1 || { tail -20 build/chip/logs/fill.log; exit 1; }
+
 # Partition
 QUAD_SYNTH_INPUTS = $(QUAD_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(wildcard constraints/quad/*.sdc)
 $(eval $(call stamp_rule,build/quad/.stamp/1_synth,$(QUAD_SYNTH_INPUTS),$(SYNTH)))
@@ -87,7 +105,14 @@ $(eval $(call layout_stage,quad,grt,build/quad/4_cts.odb,5_grt))
 $(eval $(call layout_stage,quad,route,build/quad/5_grt.odb,5_route))
 $(eval $(call layout_stage,quad,layout/common/eco.tcl,build/quad/5_route.odb,5_eco))
 $(eval $(call layout_stage,quad,final,build/quad/5_eco.odb,6_final))
-$(eval $(call stream_rule,quad,evcat_quad,$(QUAD_LEFS),$(QUAD_GDS),build/quad/final.gds))
+$(eval $(call stream_rule,quad,evcat_quad,$(QUAD_LEFS),$(QUAD_GDS),build/quad/6_final.gds))
+
+# The partition carries its own share of the chip's Activ and GatPoly fill,
+# in the room that its macros and pins leave.
+build/quad/final.gds: build/quad/6_final.gds layout/common/fill.py
+	@echo "quad: fill"
+	@klayout -zz -r layout/common/fill.py -rd input=build/quad/6_final.gds -rd output=$@ -rd margin=1 \
+	  > build/quad/logs/fill.log 2>&1 || { tail -20 build/quad/logs/fill.log; exit 1; }
 
 # Partition views for the top, one corner a session, from the routed partition
 QUAD_VIEW_INPUTS = build/quad/6_final.odb layout/quad/views.tcl $(LAYOUT_COMMON) $(wildcard constraints/quad/*.sdc)
@@ -175,19 +200,21 @@ early-quad: build/quad/3_place.odb
 early-chip: build/chip/3_place.odb
 	signoff run signoff/chip.toml --early build/chip/3_place.def --out build/signoff/chip.early
 
-# CI flow: both levels through detailed routing, as far as each goes, then
-# each routed level in both modes at the slow and fast corners
+# CI flow: both levels through detailed routing and the repair on the
+# routed database, as far as each goes, then each repaired level in both
+# modes at the slow and fast corners
 .PHONY: ci-flow
 ci-flow:
 	@status=0; \
-	$(MAKE) --no-print-directory quad-route quad-views || status=1; \
-	$(MAKE) --no-print-directory chip-route || status=1; \
+	$(MAKE) --no-print-directory quad-eco quad-views || status=1; \
+	$(MAKE) --no-print-directory chip-eco || status=1; \
 	for level in quad chip; do \
-	  test -f build/$$level/5_route.odb || continue; \
+	  test -f build/$$level/5_eco.odb || continue; \
 	  for mode in func shift; do \
 	    for corner in slow fast; do \
 	      log=build/$$level/logs/route_check_$${mode}_$$corner.log; \
-	      LEVEL=$$level MODE=$$mode CORNER=$$corner $(PNR) layout/common/route_check.tcl > $$log 2>&1 \
+	      LEVEL=$$level STAGE=5_eco MODE=$$mode CORNER=$$corner $(PNR) layout/common/route_check.tcl \
+	        > $$log 2>&1 \
 	        || status=1; \
 	      grep -E '^(PASS|FAIL|PENDING) ' $$log || { tail -20 $$log; status=1; }; \
 	    done; \

@@ -61,20 +61,6 @@ if {$best ne ""} {
     puts [format "divider: tx_clk2x came %.3f ns late, moved to %s" $late [$tap getName]]
 }
 
-# The divider's scan output now leaves that much before the next flop of
-# its chain takes it, so a delay cell takes that branch apart from the
-# clock path, where hold repair can pad it.
-set scan_loads {}
-foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend scan_loads [get_pins [[$iterm getInst] getName]/SCD]
-    }
-}
-if {[llength $scan_loads]} {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $scan_loads \
-        -buffer_name divider_scan_delay -net_name divider_scan
-}
-
 # Timing repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1

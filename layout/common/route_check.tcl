@@ -4,7 +4,7 @@ source layout/common/kit.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set stage 5_route
+set stage $::env(STAGE)
 set names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set corner_name [dict get $names $corner]
 

@@ -6,8 +6,8 @@
 # equivalent meanwhile.
 # Flops on the falling edge stay plain. In a chain they would lose a bit or
 # race a lockup latch, and in shift they would take scan_en half a cycle
-# after the tester drives it.
-proc swap_scan_flops {enable} {
+# after the tester drives it. So do the flops named in plain_flops.
+proc swap_scan_flops {enable {plain_flops {}}} {
     global scan_twins
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -15,7 +15,7 @@ proc swap_scan_flops {enable} {
     set falling 0
     foreach inst [$block getInsts] {
         set plain [[$inst getMaster] getName]
-        if {![dict exists $scan_twins $plain]} continue
+        if {![dict exists $scan_twins $plain] || [$inst getName] in $plain_flops} continue
         if {[on_falling_edge $inst]} {
             incr falling
             continue

@@ -33,9 +33,15 @@ for {set chain 0} {$chain < 10} {incr chain} {
     lappend tails $tail
 }
 stitch_scan_chains $heads $tails 1
+
+# Each scan_in drives its chain through a delay cell. Sign-off times the
+# input's hold at the fast corner from a reference register that the flow
+# doesn't choose, and read it up to 0.28 ns worse than the flow did, while
+# these paths have over 0.6 ns of setup to spare.
 foreach net $heads {
-    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name [$net getName]_buffer \
-        -net_name [$net getName]_buffered
+    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -buffer_name [$net getName]_delay \
+        -net_name [$net getName]_delayed]
+    set_dont_touch $delay
 }
 
 # Electrical repair

@@ -262,15 +262,17 @@ the acknowledge has fallen. A break during the handshake starts a new
 request after it. The core may still take requests committed before the
 break until its own reset, which is the order that a host sees anyway.
 
-Receiver reset. The receiver stays in reset after the fall of a break
-frame until the handshake ends, and a frame that starts meanwhile is
-ignored to its end and not counted. With two-stage synchronizers both ways
-the four phases take about four ``host_clk`` cycles and four core cycles
-from the 256th cycle of the break. The frame falls at least one cycle after
-that, and the first FIFO write of the next packet comes 12 nibbles after
-its start, so in practice no packet is lost. The model has no timing and
-shows only that the receiver must not write the FIFO before the handshake
-ends.
+Receiver reset. After a break the core side is held in reset through the
+whole break, and the write side clears its pointers only once the core side
+has acknowledged. The receiver itself serves a packet from the first
+``host_clk`` edge after ``rx_frame`` falls, as the interface page requires.
+A FIFO write that arrives before the four-phase handshake has ended finds no
+room and its packet counts as OVERRUN, so no packet can commit with an entry
+missing. With two-stage synchronizers both ways the handshake takes about
+six ``host_clk`` cycles, while the first FIFO write of a packet comes 12
+nibbles after its start, so in practice no packet is lost; an assertion in
+the receiver holds this. The model has no timing and shows only that the
+FIFO must not be written before the handshake ends.
 
 Counterexamples and directed tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,15 +3,19 @@
 SIGNOFF ?= signoff
 LEVELS := quad chip
 
-.PHONY: test lock bench-quad bench-chip mutants-quad mutants-chip
+# Static pattern rules, since make looks for no implicit rule of a phony target
+BENCH_TARGETS := $(addprefix bench-,$(LEVELS))
+MUTANT_TARGETS := $(addprefix mutants-,$(LEVELS))
 
-test: lock bench-quad bench-chip
+.PHONY: test lock $(BENCH_TARGETS) $(MUTANT_TARGETS)
+
+test: lock $(BENCH_TARGETS)
 
 lock:
 	$(SIGNOFF) lock
 
-bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+$(BENCH_TARGETS): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j 4 --out build/signoff/$*.bench
 
-mutants-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants
+$(MUTANT_TARGETS): mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j 4 --out build/signoff/$*.mutants

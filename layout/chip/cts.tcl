@@ -33,8 +33,8 @@ set_propagated_clock [all_clocks]
 # moves to an earlier net of the core_clk tree, by as much as the mean
 # tx_clk2x register comes after the mean core_clk register.
 estimate_parasitics -placement
-set divider [$block findInst {u_clocks.divider$_DFF_PP0_}]
-set divider_clock [get_pins {u_clocks.divider$_DFF_PP0_/CLK}]
+set divider [$block findInst [register_instance u_clocks.divider]]
+set divider_clock [get_pins [register_instance u_clocks.divider]/CLK]
 set late [expr {[mean_register_arrival tx_clk2x] - [mean_register_arrival core_clk]}]
 set target [expr {[get_property $divider_clock arrival_max_rise] - $late}]
 lassign [$divider getLocation] divider_x divider_y

@@ -10,6 +10,6 @@ set enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 # The tx_clk divider stays out of scan. It takes a tap of the core_clk tree
 # 2 ns ahead of the other registers, which no chain's hold and no port skew
 # limit in shift mode could absorb.
-swap_scan_flops $enable [list {u_clocks.divider$_DFF_PP0_}]
+swap_scan_flops $enable [list [register_instance u_clocks.divider]]
 
 save_stage 2_2_scan

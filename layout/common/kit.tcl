@@ -192,6 +192,21 @@ proc make_cell_tracks {} {
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# The instance name of the one flop that synthesis made of an RTL register
+# (NAME$_DFF_ and its reset and enable kinds). Fails unless there is one.
+proc register_instance {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first "$name\$_DFF_" [$inst getName]] == 0} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "register $name: [llength $found] flops found ($found)"
+    }
+    return [lindex $found 0]
+}
+
 proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }

@@ -20,7 +20,14 @@ module evcat_reset_sync (
     end
 
     // In scan shift the synchronizer is bypassed so that the reset pins of
-    // the domain follow the rst_n pad, which the tester holds inactive.
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // the domain follow the rst_n pad, which the tester holds inactive. The
+    // bypass is a kit mux, so that synthesis cannot merge the raw reset
+    // into the domain's reset logic in functional mode.
+    sg13g2_mux2_2 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule

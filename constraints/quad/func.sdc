@@ -44,11 +44,8 @@ set_output_delay {*}$core -max 3.8 [get_ports {evt_*}]
 # Scan chain
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -max 3.8 [get_ports {scan_in[*]}]
-# scan_en is 0 here, so no scan flop captures its SCD input from scan_in.
-# Where a chain starts in the lane domain, the crossing's bound of one
-# cycle would have scan_in cross the 2 mm strip in 0.9 ns behind its
-# budget, so that crossing gets two cycles.
-set_max_delay 12.8 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks lane_clk]
+# Every chain starts and ends in the core_clk domain (the lane clock's flops
+# lie inside chain 0), so scan_in meets no other clock here.
 set_output_delay {*}$core -min -0.2 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -max 3.8 [get_ports {scan_out[*]}]
 # A segment ends in a lockup latch that opens on the low phase, and scan_en

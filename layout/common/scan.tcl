@@ -58,7 +58,13 @@ proc on_falling_edge {inst} {
 # chain wires stay short. A lockup latch marks each change of clock net,
 # and with end_latch another one ends the segment. heads are the nets that
 # start the chains and tails the input pins or ports that their ends drive.
-proc stitch_scan_chains {heads tails end_latch} {
+# Flops whose clock net is driven by an instance that matches one of
+# inner_drivers go together into the middle of the first chain, so that no
+# chain starts or ends in their domain: the level's scan ports are then all
+# timed against the clock of the heads. With end_drivers, each chain ends
+# on the flop clocked from one of them that lies nearest its tail, so that
+# the scan_out ports are all timed against that clock.
+proc stitch_scan_chains {heads tails end_latch {inner_drivers {}} {end_drivers {}}} {
     global scan_twins
     set block [ord::get_db_block]
     set scan_masters [dict values $scan_twins]
@@ -92,11 +98,16 @@ proc stitch_scan_chains {heads tails end_latch} {
 
     set count [llength $heads]
     set total [llength $ordered]
+    if {[llength $inner_drivers] > 0} {
+        set ordered [move_inner_flops $ordered $inner_drivers [expr {$total / $count}]]
+    }
+    set segments [split_segments $ordered $count $end_drivers]
     set latches 0
     for {set chain 0} {$chain < $count} {incr chain} {
-        set first [expr {$chain * $total / $count}]
-        set last [expr {($chain + 1) * $total / $count - 1}]
-        set segment [avoid_synchronizer_end [lrange $ordered $first $last]]
+        set segment [avoid_synchronizer_end [lindex $segments $chain]]
+        if {[llength $end_drivers] > 0} {
+            set segment [end_near_tail $segment $end_drivers [lindex $tails $chain]]
+        }
         set previous [lindex $heads $chain]
         set previous_clock ""
         foreach flop $segment {
@@ -126,6 +137,109 @@ proc stitch_scan_chains {heads tails end_latch} {
         puts "scan chain $chain: [llength $segment] flops"
     }
     puts "scan chains: $count, flops: $total, lockup latches: $latches"
+}
+
+# Cuts the ordered flops into count segments of equal length. With
+# end_drivers, the flops clocked from them and the others are cut
+# separately, and each segment takes its share of the others followed by
+# its share of the former, so that every segment holds flops to end on.
+proc split_segments {ordered count end_drivers} {
+    set groups [list $ordered]
+    if {[llength $end_drivers] > 0} {
+        set others {}
+        set ends {}
+        foreach flop $ordered {
+            if {[clocked_from $flop $end_drivers]} {
+                lappend ends $flop
+            } else {
+                lappend others $flop
+            }
+        }
+        if {[llength $ends] < $count} {
+            error "scan: [llength $ends] flops clocked from $end_drivers for $count chains"
+        }
+        set groups [list $others $ends]
+    }
+    set segments {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set segment {}
+        foreach group $groups {
+            set size [llength $group]
+            set first [expr {$chain * $size / $count}]
+            set last [expr {($chain + 1) * $size / $count - 1}]
+            set segment [concat $segment [lrange $group $first $last]]
+        }
+        lappend segments $segment
+    }
+    return $segments
+}
+
+# Moves the flops clocked from one of inner_drivers to the middle of the
+# first chain of length chain_length. Fails if they do not fit inside it.
+proc move_inner_flops {ordered inner_drivers chain_length} {
+    set inner {}
+    set outer {}
+    foreach flop $ordered {
+        if {[clocked_from $flop $inner_drivers]} {
+            lappend inner $flop
+        } else {
+            lappend outer $flop
+        }
+    }
+    if {[llength $inner] == 0} {
+        error "scan: no flop is clocked from $inner_drivers"
+    }
+    if {[llength $inner] > $chain_length - 2} {
+        error "scan: [llength $inner] flops clocked from $inner_drivers do not fit inside a chain of $chain_length"
+    }
+    set at [expr {($chain_length - [llength $inner]) / 2}]
+    puts "scan: [llength $inner] flops clocked from $inner_drivers placed at $at to [expr {$at + [llength $inner] - 1}] of chain 0"
+    return [concat [lrange $outer 0 [expr {$at - 1}]] $inner [lrange $outer $at end]]
+}
+
+# Whether the clock net of a flop is driven by an instance that matches one
+# of the patterns
+proc clocked_from {flop patterns} {
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [[$iterm getInst] getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $driver]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Moves to the end of a segment its flop clocked from one of end_drivers
+# that lies nearest the tail, leaving out first stages of synchronizers.
+# Fails if the segment has none.
+proc end_near_tail {segment end_drivers tail} {
+    if {[string match *dbITerm* $tail]} {
+        lassign [[$tail getInst] getLocation] tail_x tail_y
+    } else {
+        lassign [lindex [[lindex [$tail getBPins] 0] getBoxes] 0] box
+        set tail_x [$box xMin]
+        set tail_y [$box yMin]
+    }
+    set best -1
+    set best_distance 0
+    for {set i 0} {$i < [llength $segment]} {incr i} {
+        set flop [lindex $segment $i]
+        if {[string match *stage1* [$flop getName]] || ![clocked_from $flop $end_drivers]} continue
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+        }
+    }
+    if {$best < 0} {
+        error "scan: a segment has no flop clocked from $end_drivers to end on"
+    }
+    set kept [lindex $segment $best]
+    return [concat [lreplace $segment $best $best] [list $kept]]
 }
 
 # A chain may not end on the first stage of a synchronizer, whose output

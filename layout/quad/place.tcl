@@ -19,7 +19,11 @@ global_placement -timing_driven -routability_driven -density 0.72
 
 # Scan chains
 # Each starts at its scan_in pin and ends in a lockup latch before the
-# buffer of its scan_out pin, in the order of the pins.
+# buffer of its scan_out pin, in the order of the pins. The lane clock's
+# flops lie inside chain 0, so that every scan port of the partition is
+# timed against core_clk: in the chip's shift mode the lane clock pin
+# carries no clock, and its timing view would leave a port in that domain
+# unconstrained.
 set heads {}
 set tails {}
 for {set chain 0} {$chain < 10} {incr chain} {
@@ -32,15 +36,17 @@ for {set chain 0} {$chain < 10} {incr chain} {
     }
     lappend tails $tail
 }
-stitch_scan_chains $heads $tails 1
+stitch_scan_chains $heads $tails 1 {u_lane.u_lane_clock_mux.*}
 
 # Each scan_in drives its chain through a delay cell. Sign-off times the
 # input's hold at the fast corner from a reference register that the flow
 # doesn't choose, and read it up to 0.28 ns worse than the flow did, while
 # these paths have over 0.6 ns of setup to spare.
-foreach net $heads {
-    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -buffer_name [$net getName]_delay \
-        -net_name [$net getName]_delayed]
+# Their names carry the chain number without brackets: sign-off's parasitics
+# lookup did not find an instance named after a bus bit.
+for {set chain 0} {$chain < 10} {incr chain} {
+    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [lindex $heads $chain] \
+        -buffer_name scan_in_${chain}_delay -net_name scan_in_${chain}_delayed]
     set_dont_touch $delay
 }
 

@@ -52,10 +52,12 @@ set quad_height [microns [$quad_master getHeight]]
 # Core
 # The four strips stand north to south with 30 um channels between them and
 # at both ends. The top region runs the full height east of them, past one
-# more channel, wide enough for its cells with scan at 64%.
+# more channel, wide enough for its cells with scan at 64%. The core's
+# height rounds down to whole rows, so the south channel takes the
+# remainder and stays within 30 um.
 set channel 30.0
 set utilization 0.64
-set core_height [expr {ceil((4 * $quad_height + 5 * $channel) / $row_height) * $row_height}]
+set core_height [expr {floor((4 * $quad_height + 5 * $channel) / $row_height) * $row_height}]
 set top_width [expr {($cell_area / $utilization + $sram_area) / $core_height}]
 set core_width [expr {ceil(($quad_width + $channel + $top_width) / $site_width) * $site_width}]
 

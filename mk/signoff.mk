@@ -1,0 +1,18 @@
+# Whole sign-off: both levels rebuilt to GDS, the sign-off command at each
+# level (the partition first, since the chip reads its report), then every
+# check of the project's own with its self-test. Runs outside CI. It goes on
+# past a failure and fails at the end if anything failed.
+
+OWN_CHECKS := check-floorplan-quad check-floorplan-chip check-floorplan-selftest \
+  xprop-quad xprop-chip xprop-selftest equiv-quad equiv-chip \
+  scan-flush clock-skew port-skew flat-timing tm2-spacing ir-sum scripts-selftest
+
+.PHONY: signoff own-checks
+signoff: flow
+	@status=0; \
+	$(SIGNOFF) run signoff/quad.toml || status=1; \
+	$(SIGNOFF) run signoff/chip.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)

@@ -27,6 +27,20 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The kit's bond pad, one over each pad cell: metal only, so its timing view
+# has one pin and no arcs, and its model no function.
+[[macro]]
+name = "bondpad_70x70"
+lib = { slow = "layout/chip/views/bondpad_70x70.lib", typical = "layout/chip/views/bondpad_70x70.lib", fast = "layout/chip/views/bondpad_70x70.lib" }
+model = ["tb/scan/bondpad_70x70.v"]
+
+# The kit's I/O cells of the pad ring. Their LEF and GDS hold every cell of
+# the ring (corners, fillers, signal and supply pads).
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
 # The pad cells' timing views join the kit's cells at every corner.
 [[corner]]
 name = "slow_1p08V_125C"
@@ -65,6 +79,54 @@ sdc = ["constraints/chip/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/chip/shift.sdc"]
+
+# Lockup latches end the top's scan segments where a chain changes clock tree.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches added by the layout flow's chain stitching"
+
+# Crossings between the host receiver's two domains: Gray-coded FIFO
+# pointers and malformed-packet counts (one bit changes per step), and the
+# break's reset request and acknowledge, which are levels held until the
+# other side answers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_rx.u_fifo.write_gray", "u_host_rx.u_read.read_gray", "u_host_rx.u_count.g_cause[*].code", "u_host_rx.u_fifo.reset_request", "u_host_rx.u_read.reset_ack"]
+reason = "Gray-coded FIFO pointers and counts, and the break's request and acknowledge levels, each through a two-stage synchronizer"
+
+# The FIFO's words are read on the core side only at entries that the
+# synchronized write pointer has passed, so they are stable when read.
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_rx.u_fifo.store"]
+reason = "host FIFO words, read only below the synchronized Gray write pointer"
+
+# In the functional mode scan_en is 0 and the tester holds the scan inputs,
+# so no register captures them; the constraints keep their hold checks
+# and drop setup.
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan inputs, unused while scan_en is 0 in the functional mode"
+
+# Each partition takes the raw rst_n and releases each of its domains through
+# its own reset synchronizers, which the partition's own run checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_quad*.rst_n"]
+modes = ["func"]
+reason = "the partitions' reset synchronizers, checked by the partition's own crossings run"
+
+# The pad reset releases each top domain through a two-stage reset
+# synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in the receiving domain"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,6 +4,11 @@
 # Scan is off and every clock mux passes its functional clock.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The same values at the core side of their input pads, which pass the pin
+# through unchanged, so that a netlist search that stops at the pad cells
+# sees them too.
+set_case_analysis 0 [get_pins u_pad_test_mode/p2c]
+set_case_analysis 0 [get_pins u_pad_scan_en/p2c]
 
 # core_clk
 create_clock -name core_clk -period 6.4 [get_ports core_clk]

@@ -5,6 +5,11 @@
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds rst_n inactive while it shifts.
 set_case_analysis 1 [get_ports rst_n]
+# The same values at the core side of their input pads, which pass the pin
+# through unchanged, so that a netlist search that stops at the pad cells
+# sees them too.
+set_case_analysis 1 [get_pins u_pad_test_mode/p2c]
+set_case_analysis 1 [get_pins u_pad_rst_n/p2c]
 
 # core_clk
 create_clock -name core_clk -period 40.0 [get_ports core_clk]

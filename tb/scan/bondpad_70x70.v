@@ -1,5 +1,6 @@
-// Bond pad of the pad ring, which has no function in simulation
+// Bond pad of the pad ring, which has no function in simulation. Its pin is
+// an input, as the kit's LEF of the pad gives it no direction.
 module bondpad_70x70 (
-    inout wire pad
+    input wire pad
 );
 endmodule

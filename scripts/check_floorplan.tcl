@@ -251,8 +251,8 @@ proc check_supply_pins {layer} {
 proc chain_kind {inst} {
     set name [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $name]} { return flop }
-    if {[string match sg13g2_dl* $name]} { return latch }
     if {[regexp {^sg13g2_(buf|inv|dlygate|IOPad)} $name]} { return pass }
+    if {[regexp {^sg13g2_dl[hl]} $name]} { return latch }
     if {$name eq "evcat_quad"} { return partition }
     return other
 }
@@ -361,6 +361,19 @@ proc scan_flop_count {} {
     return $count
 }
 
+# Whether any scan_in port drives a pin at all
+proc scan_inputs_loaded {chain_count} {
+    global block
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set bterm [$block findBTerm "scan_in\[$index\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        if {[llength [[$bterm getNet] getITerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc check_chains {chain_count spread} {
     set lengths {}
     set unstitched 0
@@ -392,9 +405,12 @@ proc check_chains {chain_count spread} {
             }
         }
     }
-    if {$unstitched == $chain_count} {
+    if {$unstitched == $chain_count && ![scan_inputs_loaded $chain_count]} {
         report na "scan chains" "not stitched in this database (no scan_in port has a load)"
         return
+    }
+    if {$unstitched > 0} {
+        lappend problems "$unstitched scan_in ports reach no chain element"
     }
     if {[llength $problems]} {
         report 0 "scan chains" [join $problems {; }]

@@ -1,0 +1,35 @@
+name,figure,value
+quad,bench_back_to_back_pairs,59
+quad,bench_corners,485
+quad,bench_cycles_per_event,8
+quad,bench_dropped_words,856
+quad,bench_edge_corners,62
+quad,bench_events,3036
+quad,bench_flows,2479
+quad,bench_gap_words,2
+quad,bench_hazard_pairs,59
+quad,bench_lane_resets,5
+quad,bench_latency_cycles,16
+quad,bench_measured_events,2907
+quad,bench_one_bank_full_rate_steps,31
+quad,bench_overflow_cycles_per_event,8
+quad,bench_skip_regions,2
+quad,bench_skipped_events,2351
+quad,bench_stream_ticks,71400
+quad,bench_test_mode_words,204
+quad,bench_words,2391
+quad,bench_words_lost_in_reset,24
+quad,bench_wrap_ticks,71700
+quad,cell_area_um2,641695
+quad,core_area_um2,1.3534e+06
+quad,die_area_um2,1.39675e+06
+quad,excepted_endpoints,102
+quad,exceptions,11
+quad,hold_slack_ns,0.093512
+quad,max_delays_ns,19.2
+quad,period_ns,6.4
+quad,power_mw,73.019
+quad,setup_slack_ns,0.281416
+quad,synth_cells,34993
+quad,timed_endpoints,26216
+quad,wire_length_um,2.54301e+06

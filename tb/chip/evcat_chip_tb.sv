@@ -1272,7 +1272,7 @@ module evcat_chip_tb;
     test_mode = 0;
     scan_en = 0;
     scan_in = 0;
-    rst_n = 0;
+    rst_n = 1;
     rx_data = 0;
     rx_frame = 0;
     monitor_enable = 0;
@@ -1296,6 +1296,15 @@ module evcat_chip_tb;
       seed = 1;
     seed = seed * 32'h9E37_79B9 + 32'h1234_5678;
     reset_models();
+
+    // Power-up: rst_n falls 1 ns in, before the first clock edge. The
+    // registers' asynchronous resets act on an edge in simulation, and a
+    // netlist run starts its registers at random values, so a reset held
+    // low from time 0 would take effect only at the first clock edge, where
+    // the design's assertions already sample. In silicon the reset acts on
+    // its level from power-up.
+    #1;
+    rst_n = 0;
 
     if (test_name != "resets")
       chip_reset();

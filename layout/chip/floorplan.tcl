@@ -191,23 +191,36 @@ set control_start [expr {$row_end_x - [llength $control] * $pad_pitch}]
 place_pad_group IO_NORTH $control [expr {($top_left + $core_right) / 2}] $control_start $row_end_x
 set scan_pins_x [expr {$core_left + $quad_width - 130.0}]
 place_pad_group IO_NORTH [pad_names u_pad_scan_in_*] $scan_pins_x $row_start $control_start
-place_pad_group IO_NORTH [pad_names u_pad_north_*] [expr {$die_width / 4}] $row_start $row_end_x
+place_pad_group IO_NORTH [pad_names u_pad_north_*_0] [expr {$die_width / 4}] $row_start $row_end_x
+# Three more core supply pairs spread along the west part of the edge, so
+# that no part of the core ring lies far from a pad
+foreach pair {1 2 3} fraction {0.13 0.40 0.55} {
+    place_pad_group IO_NORTH [list u_pad_north_vdd_$pair u_pad_north_vss_$pair] \
+        [expr {$die_width * $fraction}] $row_start $row_end_x
+}
 
 # South: the scan outputs below the east end of u_quad3 and the top region,
 # the supplies in the west half.
 place_pad_group IO_SOUTH [pad_names u_pad_scan_out_*] $top_left $row_start $row_end_x
-place_pad_group IO_SOUTH [pad_names u_pad_south_*] [expr {$die_width / 4}] $row_start $row_end_x
+place_pad_group IO_SOUTH [pad_names u_pad_south_*_0] [expr {$die_width / 4}] $row_start $row_end_x
+foreach pair {1 2 3} fraction {0.13 0.40 0.55} {
+    place_pad_group IO_SOUTH [list u_pad_south_vdd_$pair u_pad_south_vss_$pair] \
+        [expr {$die_width * $fraction}] $row_start $row_end_x
+}
 
 # East: below the SRAMs, the return lane to the north and the host data to
 # the south, with tx_clk among its data, listed from north to south.
 set east [concat [list u_pad_host_clk] [pad_names u_pad_rx_data_*] [list u_pad_rx_frame] \
-    [pad_names u_pad_east_vdd_*] [pad_names u_pad_east_vss_*] \
+    u_pad_east_vdd_0 u_pad_east_vss_0 \
     [pad_names u_pad_east_iovdd_*] \
     [list u_pad_tx_data_0 u_pad_tx_data_1 u_pad_tx_data_2 u_pad_tx_data_3 u_pad_tx_clk \
         u_pad_tx_data_4 u_pad_tx_data_5 u_pad_tx_data_6 u_pad_tx_data_7 u_pad_tx_frame] \
     [pad_names u_pad_east_iovss_*]]
 set sram_bottom [expr {$core_top - 784.48}]
 place_pad_group IO_EAST [lreverse $east] [expr {($row_start + $sram_bottom) / 2}] $row_start $sram_bottom
+# Two more core supply pairs beside the SRAMs, where no signal pad stands
+place_pad_group IO_EAST [list u_pad_east_vdd_1 u_pad_east_vss_1 u_pad_east_vdd_2 u_pad_east_vss_2] \
+    [expr {($sram_bottom + $row_end_y) / 2}] $sram_bottom $row_end_y
 
 place_corners sg13g2_Corner
 set fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
@@ -216,6 +229,31 @@ foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
 }
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 [pad_names u_pad_*] -offset {5.0 -70.0}
+
+# Port pins
+# The bond pads join every metal layer from Metal2 up. Signal ports take
+# their pins on TopMetal1, the top signal layer, and supply ports keep theirs
+# on TopMetal2 with the grid.
+set top_metal1 [[$db getTech] findLayer TopMetal1]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $pin $top_metal1 {*}$box
+        }
+        $pin setPlacementStatus $status
+        incr moved
+    }
+}
+puts "chip: $moved signal port pins on TopMetal1"
 remove_io_rows
 
 # Host output cluster

@@ -58,6 +58,13 @@ module evcat_chip (
     (* keep *) sg13g2_IOPadVss u_pad_north_vss_0 ();
     (* keep *) sg13g2_IOPadIOVdd u_pad_north_iovdd_0 ();
     (* keep *) sg13g2_IOPadIOVss u_pad_north_iovss_0 ();
+    // Three more core supply pairs along the north edge, for the static drop
+    (* keep *) sg13g2_IOPadVdd u_pad_north_vdd_1 ();
+    (* keep *) sg13g2_IOPadVss u_pad_north_vss_1 ();
+    (* keep *) sg13g2_IOPadVdd u_pad_north_vdd_2 ();
+    (* keep *) sg13g2_IOPadVss u_pad_north_vss_2 ();
+    (* keep *) sg13g2_IOPadVdd u_pad_north_vdd_3 ();
+    (* keep *) sg13g2_IOPadVss u_pad_north_vss_3 ();
 
     // West pads, one supply pad per lane
     // Lane 0
@@ -117,6 +124,12 @@ module evcat_chip (
     (* keep *) sg13g2_IOPadVss u_pad_east_vss_0 ();
     (* keep *) sg13g2_IOPadIOVdd u_pad_east_iovdd_0 ();
     (* keep *) sg13g2_IOPadIOVss u_pad_east_iovss_0 ();
+    // Two more core supply pairs on the east edge beside the top SRAMs, for
+    // the static drop
+    (* keep *) sg13g2_IOPadVdd u_pad_east_vdd_1 ();
+    (* keep *) sg13g2_IOPadVss u_pad_east_vss_1 ();
+    (* keep *) sg13g2_IOPadVdd u_pad_east_vdd_2 ();
+    (* keep *) sg13g2_IOPadVss u_pad_east_vss_2 ();
 
     // South pads
     sg13g2_IOPadOut16mA u_pad_scan_out_0 (.pad(scan_out[0]), .c2p(scan_out_out[0]));
@@ -133,6 +146,13 @@ module evcat_chip (
     (* keep *) sg13g2_IOPadVss u_pad_south_vss_0 ();
     (* keep *) sg13g2_IOPadIOVdd u_pad_south_iovdd_0 ();
     (* keep *) sg13g2_IOPadIOVss u_pad_south_iovss_0 ();
+    // Three more core supply pairs along the south edge, for the static drop
+    (* keep *) sg13g2_IOPadVdd u_pad_south_vdd_1 ();
+    (* keep *) sg13g2_IOPadVss u_pad_south_vss_1 ();
+    (* keep *) sg13g2_IOPadVdd u_pad_south_vdd_2 ();
+    (* keep *) sg13g2_IOPadVss u_pad_south_vss_2 ();
+    (* keep *) sg13g2_IOPadVdd u_pad_south_vdd_3 ();
+    (* keep *) sg13g2_IOPadVss u_pad_south_vss_3 ();
 
     // Clocks and resets
     wire core_rst_n;

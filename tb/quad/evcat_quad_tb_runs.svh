@@ -818,6 +818,22 @@
     wait_cycles(4);
   endtask
 
+  // A scan shift with nothing in flight. In the RTL it only runs the engines' gated clocks while they are idle,
+  // but in the routed netlist it loads every chain with random bits, so only what follows rst_n is judged.
+  task automatic scan_shift(int cycles);
+    drain();
+    @(negedge core_clk);
+    monitor_on = 0;
+    scan_en = 1;
+    repeat (cycles) begin
+      scan_in = 10'($urandom);
+      @(negedge core_clk);
+    end
+    scan_en = 0;
+    scan_in = '0;
+    wait_cycles(4);
+  endtask
+
   task automatic run_test_mode();
     int corners_before;
     int words_before;
@@ -853,6 +869,24 @@
       send_traffic_group(2);
     end
     finish_run();
+
+    // A whole shift of every chain, then rst_n at its minimum in functional mode. The chains hold
+    // under 500 flops each, so 600 cycles leave no flop with its functional value.
+    set_test_mode(1);
+    scan_shift(600);
+    set_test_mode(0);
+    reset_in_traffic();
+    corners_before = corners_seen;
+    send_time(now_ticks + 20);
+    send_wedge(24, 44, 1, -1);
+    send_time(now_ticks + 5);
+    send_event(24, 44, 1);
+    repeat (10) begin
+      throttle(30);
+      send_traffic_group(2);
+    end
+    finish_run();
+    check(corners_seen > corners_before, "no corner after the scan shift and rst_n");
   endtask
 
   // Registers

@@ -423,6 +423,12 @@ break           receiver, host FIFO both sides      256 ``host_clk``    nothing 
                                                                          in the FIFO are discarded
 ==============  ==================================  ===================  ==========================================
 
+A lane reset shorter than its minimum is not supported: held for a single
+core cycle, it can let an event captured before it come out after the
+surface is set up again. In test mode the lane reset bit does not reach the
+lane side, and the lane's read side then stays disabled until ``rst_n``; the
+bit is for functional mode only.
+
 No port accepts a transfer while the logic behind it is in reset. A lane
 word that ends while its lane is in reset is lost, as is a packet that ends
 during a break. A reset ends at the pin (``rst_n`` rising, ``rx_frame``

@@ -105,3 +105,12 @@ scheme = "reset"
 from = ["rst_n", "u_lane.lane_reset_held", "u_lane.u_write.side_up"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-stage reset synchronizer in the receiving domain"
+
+# The read side's hold case while the lane side's up flag has not yet
+# dropped after a lane reset: a lane reset of the interface's 32-cycle
+# minimum always outlasts that flag's crossing, and only a one-cycle reset,
+# outside the interface, reaches this branch (tried in the bench).
+[[coverage.exclude]]
+module = "evcat_lane_read"
+text = ["end else if (seen_down) begin"]
+reason = "reached only by a lane reset shorter than the interface's 32-cycle minimum"

@@ -159,6 +159,16 @@ build/%/$(1).png: build/%/$(1).odb layout/common/picture.tcl
 endef
 $(foreach stage,3_place 4_cts 5_route 6_final,$(eval $(call picture_rule,$(stage))))
 
+# The README's small pictures of both routed levels, committed under
+# doc/images/ and made again by this target
+.PHONY: doc-pictures
+doc-pictures: build/quad/6_final.odb build/chip/6_final.odb
+	@for level in quad chip; do \
+	  LEVEL=$$level DEF=build/$$level/final.def IMAGE=doc/images/$${level}_layout.png WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit layout/common/picture.tcl > build/$$level/logs/picture_doc.log 2>&1 \
+	    || { tail -20 build/$$level/logs/picture_doc.log; exit 1; }; \
+	done
+
 # Stage targets
 .PHONY: quad-synth quad-floorplan quad-scan quad-pdn quad-place quad-cts quad-grt quad-route quad-eco quad-final \
   quad-gds quad-views quad-picture

@@ -16,4 +16,9 @@ read_def $::env(DEF)
 
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 2400 $::env(IMAGE)
+# WIDTH gives the picture's width in pixels (2400 unless set)
+set width 2400
+if {[info exists ::env(WIDTH)]} {
+    set width $::env(WIDTH)
+}
+save_image -width $width $::env(IMAGE)

@@ -75,3 +75,14 @@ clocks. A dash means the stage was not reached.
      - 0
      - 654,523
      - :doc:`r3-partition-first-signoff`
+   * - R4
+     - a037fd5
+     - quad
+     - sign-off (routed, GDS): PASS
+     - +0.281
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 641,695
+     - :doc:`r4-partition-signoff-pass`

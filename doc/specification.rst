@@ -216,7 +216,7 @@ at 1:3.7 and 65%; runs/ records the measured area and the resulting strip,
 core and die.
 
 The outline as derived by the floorplan scripts from the synthesized
-netlists of run R4 (commit 6741e6d for the partition, the chip as in R5):
+netlists of the sign-off runs R4 (partition) and R5 (chip):
 
 - Partition: 593,312 um2 of cells counted as scan flops, over 0.65, plus
   430,243 um2 of macros, is 1,343,031 um2. At 1:3.7 that is 602.5 um high,
@@ -224,13 +224,13 @@ netlists of run R4 (commit 6741e6d for the partition, the chip as in R5):
   (1.353 mm2), and with a margin of two rows and 16 sites, a strip of
   2,253.12 x 619.92 um (1.397 mm2).
 - Chip core: four strips and five 30 um channels, 2,629.68 um, rounded
-  down to 695 rows: 2,627.10 um high. The top region holds 613,449 um2 of
-  top cells with scan at 64% plus the two SRAMs (146,756 um2), 420.7 um wide
-  over that height. With the strip and one channel the core is 2,703.84 um
-  wide (7.10 mm2).
+  down to 695 rows: 2,627.10 um high. The top region holds 614,296 um2 of
+  top cells with scan at 64% plus the two SRAMs (146,756 um2), 421.2 um wide
+  over that height. With the strip and one channel the core is 2,704.80 um
+  wide (7.11 mm2).
 - Die: the core plus 360.32 um on each side (the pad ring 140 um inside
-  the die edge, 180 um pads, and 40.32 um for the core ring), 3,424.48 x
-  3,347.74 um (11.46 mm2), against the plan's estimate of 6.8 mm2, since
+  the die edge, 180 um pads, and 40.32 um for the core ring), 3,425.44 x
+  3,347.74 um (11.47 mm2), against the plan's estimate of 6.8 mm2, since
   both levels synthesized larger than planned.
 
 The west side sets a floor on the die height: 24 lane pads and one supply

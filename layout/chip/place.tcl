@@ -14,14 +14,16 @@ global_placement -timing_driven -routability_driven -density 0.70
 # Each top segment starts at the scan_out pin of u_quad3 and ends in a
 # rising-edge flop whose output drives its scan_out pad: the core_clk flop
 # of the segment nearest that pad, so that every scan_out port is timed
-# against core_clk in both modes.
+# against core_clk in both modes. Each synchronizer's first stage comes
+# right before its second, since the crossings check fails a first stage
+# that feeds a lockup latch.
 set heads {}
 set tails {}
 for {set chain 0} {$chain < 10} {incr chain} {
     lappend heads [[[$block findInst u_quad3] findITerm scan_out\[$chain\]] getNet]
     lappend tails [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
 }
-stitch_scan_chains $heads $tails 0 {} {u_pad_core_clk}
+stitch_scan_chains $heads $tails 0 {} {u_pad_core_clk} 1
 
 # Electrical repair
 # -case_ports builds trees for scan_en and test_mode behind their pads.

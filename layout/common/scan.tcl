@@ -64,7 +64,9 @@ proc on_falling_edge {inst} {
 # timed against the clock of the heads. With end_drivers, each chain ends
 # on the flop clocked from one of them that lies nearest its tail, so that
 # the scan_out ports are all timed against that clock.
-proc stitch_scan_chains {heads tails end_latch {inner_drivers {}} {end_drivers {}}} {
+# With pair_stages, each synchronizer's first stage goes right before its
+# second, so that a first stage never feeds a lockup latch.
+proc stitch_scan_chains {heads tails end_latch {inner_drivers {}} {end_drivers {}} {pair_stages 0}} {
     global scan_twins
     set block [ord::get_db_block]
     set scan_masters [dict values $scan_twins]
@@ -100,6 +102,9 @@ proc stitch_scan_chains {heads tails end_latch {inner_drivers {}} {end_drivers {
     set total [llength $ordered]
     if {[llength $inner_drivers] > 0} {
         set ordered [move_inner_flops $ordered $inner_drivers [expr {$total / $count}]]
+    }
+    if {$pair_stages} {
+        set ordered [pair_synchronizer_stages $ordered]
     }
     set segments [split_segments $ordered $count $end_drivers]
     set latches 0
@@ -137,6 +142,37 @@ proc stitch_scan_chains {heads tails end_latch {inner_drivers {}} {end_drivers {
         puts "scan chain $chain: [llength $segment] flops"
     }
     puts "scan chains: $count, flops: $total, lockup latches: $latches"
+}
+
+# Moves each first stage of a synchronizer (a flop named stage1) to just
+# before its second stage (the same name with stage2), where there is one.
+proc pair_synchronizer_stages {ordered} {
+    set second {}
+    foreach flop $ordered {
+        set name [$flop getName]
+        if {[string first stage2 $name] >= 0} {
+            dict set second $name $flop
+        }
+    }
+    set first {}
+    set rest {}
+    foreach flop $ordered {
+        set partner [string map {stage1 stage2} [$flop getName]]
+        if {[string first stage1 [$flop getName]] >= 0 && [dict exists $second $partner]} {
+            dict set first $partner $flop
+        } else {
+            lappend rest $flop
+        }
+    }
+    set paired {}
+    foreach flop $rest {
+        if {[dict exists $first [$flop getName]]} {
+            lappend paired [dict get $first [$flop getName]]
+        }
+        lappend paired $flop
+    }
+    puts "scan: [dict size $first] synchronizer first stages placed before their second stages"
+    return $paired
 }
 
 # Cuts the ordered flops into count segments of equal length. With

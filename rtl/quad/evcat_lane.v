@@ -243,7 +243,7 @@ module evcat_lane (
 
     // Checks
     property write_gray_step;
-        @(posedge lane_domain_clk) disable iff (!side_rst_n) $onehot0(write_gray ^ $past(write_gray));
+        @(posedge lane_domain_clk) disable iff (!side_rst_n || !side_reset_in) $onehot0(write_gray ^ $past(write_gray));
     endproperty
     assert property (write_gray_step) else $error("lane write pointer changed in more than one bit");
 

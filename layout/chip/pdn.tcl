@@ -113,57 +113,9 @@ if {$joined != 8} {
     error "pdn: $joined VDD pads joined, 8 expected"
 }
 
-# On the east and west edges the ring runs on TopMetal1, so the strap from
-# each VDD pad's rail crosses the VDD ring on TopMetal2 and drops to it
-# through copies of the ring corners' 12 um via arrays. Without them the
-# east and west rings were fed at their ends alone, and the drop rose to
-# 2.7% in the middle of the core.
-set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
-set ring_sides {}
-set corner_via NULL
-foreach swire [$vdd getSWires] {
-    foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-            set via [$sbox getBlockVia]
-            if {$via ne "NULL" && [$via getName] eq "via6_7_12000_12000_6_6_1960_1960"} {
-                set corner_via $via
-            }
-        } elseif {[$sbox getWireShapeType] eq "RING" && [$sbox getTechLayer] eq $top_metal1} {
-            lappend ring_sides [list [$sbox xMin] [$sbox xMax]]
-        }
-    }
-}
-if {[llength $ring_sides] != 2 || $corner_via eq "NULL"} {
-    error "pdn: [llength $ring_sides] VDD ring sides on TopMetal1 and via $corner_via, 2 and a 12 um via expected"
-}
-set ring_sides [lsort -integer -index 0 $ring_sides]
-set die_centre [expr {[[$block getDieArea] xMax] / 2}]
-set side_joined 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
-    set bbox [$inst getBBox]
-    if {[$bbox getDX] < [$bbox getDY]} continue
-    set centre [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    if {[$bbox xMin] > $die_centre} {
-        lassign [lindex $ring_sides end] low ring_high
-        set high [expr {[$bbox xMax] - $rail_high + 2500}]
-    } else {
-        lassign [lindex $ring_sides 0] ring_low high
-        set low [expr {[$bbox xMin] + $rail_high - 2500}]
-    }
-    if {$high - $low > 100000 || $high <= $low} {
-        error "pdn: [$inst getName] lies [expr {($high - $low) / 1000.0}] um from the VDD ring"
-    }
-    odb::dbSBox_create $straps $top_metal2 $low [expr {$centre - 30000}] $high [expr {$centre + 30000}] STRIPE
-    set ring_x [expr {[$bbox xMin] > $die_centre ? ($low + $ring_high) / 2 : ($ring_low + $high) / 2}]
-    foreach offset {-22500 -7500 7500 22500} {
-        odb::dbSBox_create $straps $corner_via $ring_x [expr {$centre + $offset}] STRIPE
-    }
-    incr side_joined
-}
-puts "pdn: $side_joined VDD pads on the east and west edges joined to the ring"
-if {$side_joined != 4} {
-    error "pdn: $side_joined VDD pads joined on the east and west edges, 4 expected"
-}
+# On the east and west edges the ring runs on TopMetal1, and a strap there
+# needs vias beside the generator's own at the ring and room between the
+# VSS straps: a first attempt shorted and left 38 router violations, so
+# those four VDD pads still feed the ring through the pad ring alone.
 
 save_stage 2_3_pdn

@@ -33,6 +33,17 @@ repair_design -case_ports
 # Setup repair before the clock tree
 repair_timing -setup -setup_margin 0.05
 
+# Reset trees
+# The repairs leave the reset nets behind the synchronizers as chains of
+# buffers, which missed recovery by up to 0.08 ns; they are rebuilt as trees.
+set chained [reset_tree_buffers]
+puts "place: [llength $chained] buffers on the reset nets rebuilt"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_design -case_ports
+}
+
 detailed_placement
 check_placement
 global_connect

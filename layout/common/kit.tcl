@@ -207,6 +207,29 @@ proc register_instance {name} {
     return [lindex $found 0]
 }
 
+# Buffers that the repairs strung behind each reset synchronizer's bypass
+# mux. Timing repair chains them one behind another on the reset nets,
+# which a recovery check then misses; removed, repair_design builds a tree.
+proc reset_tree_buffers {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *.u_bypass [$inst getName]]} continue
+        set pending [list [[$inst findITerm X] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                    lappend names [$load getName]
+                    lappend pending [[$load findITerm X] getNet]
+                }
+            }
+        }
+    }
+    return $names
+}
+
 proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }

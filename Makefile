@@ -73,8 +73,12 @@ CHIP_GDS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(CHIP_
 # height as width. The kit's fill script fills the metals inside the seal
 # ring; its Activ and GatPoly step would take hours at this size and puts
 # device layers over cells, so those layers get our own fill between cells.
-# Its metal fill leaves Metal2 to Metal5 under the kit's density floors in
-# the routed areas, so our own fill adds to those layers in its gaps.
+# Its metal fill leaves Metal2 under the kit's global density floor and
+# some 800 um windows of Metal2 to Metal5 under theirs. Our own metal fill
+# (fill.py with metals=1) raised Metal2 to 34.4% but broke the filler width
+# and spacing rules in sign-off's DRC (run R5), so it is not used here.
+# Our Activ and GatPoly fill keeps 60 um from the die's edge, clear of the
+# seal ring's corners, where 40 um broke AFil.c and GFil.d in R5.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 build/chip/final.gds: build/chip/6_final.gds layout/common/fill.py
@@ -85,7 +89,7 @@ build/chip/final.gds: build/chip/6_final.gds layout/common/fill.py
 	  || { tail -20 build/chip/logs/sealring.log; exit 1; }
 	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=build/chip/metal_fill.gds -rd no_activ \
 	  build/chip/sealed.gds > build/chip/logs/metal_fill.log 2>&1 || { tail -20 build/chip/logs/metal_fill.log; exit 1; }
-	@klayout -zz -r layout/common/fill.py -rd input=build/chip/metal_fill.gds -rd output=$@ -rd margin=40 -rd metals=1 \
+	@klayout -zz -r layout/common/fill.py -rd input=build/chip/metal_fill.gds -rd output=$@ -rd margin=60 \
 	  > build/chip/logs/fill.log 2>&1 || { tail -20 build/chip/logs/fill.log; exit 1; }
 
 # Partition

@@ -49,7 +49,9 @@ print(f"fill: {open_area.area() / 1e12:.3f} mm2 open, {placed} pattern cells of 
 # The kit's metal fill left the chip's Metal2 at 31% against the global
 # floor of 35%, and 57 windows of 800 um on Metal2 to Metal5 under 25%: its
 # squares keep 2 um apart, and the routed logic leaves few gaps for them.
-# Its Metal1 passes. Here, 0.8 um clear of its squares, 3 um squares at a 4.2 um pitch fill the open areas, then the gaps
+# Its Metal1 passes. Not used in the flow: in sign-off's DRC (run R5) the
+# pieces between wires broke the filler width (1 um) and spacing (0.42 um)
+# rules of Metal2 to Metal5. Here, 0.8 um clear of its squares, 3 um squares at a 4.2 um pitch fill the open areas, then the gaps
 # that remain, 0.8 um clear of the squares, take pieces of the free area
 # itself. Every shape keeps 0.5 um from drawn metal and pins of its layer
 # (the kit asks 0.42), is at least 1 um and at most 5 um wide (the kit

@@ -86,3 +86,25 @@ clocks. A dash means the stage was not reached.
      - 0
      - 641,695
      - :doc:`r4-partition-signoff-pass`
+   * - R5
+     - 2fefa67
+     - chip
+     - sign-off (routed, GDS): FAIL
+     - +0.063
+     - 0
+     - +0.077
+     - 0
+     - open
+     - 684,227
+     - :doc:`r5-chip-first-signoff`
+   * - R6
+     - dcc85f3
+     - chip
+     - sign-off without decks: FAIL (crossings, ir)
+     - +0.124
+     - 0
+     - +0.093
+     - 0
+     - \-
+     - 689,700
+     - :doc:`r5-chip-first-signoff`

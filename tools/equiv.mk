@@ -77,8 +77,8 @@ endef
 
 .PHONY: equiv-quad equiv-chip
 
-equiv-quad: quad
+equiv-quad: quad-final
 	$(call equiv_run,quad)
 
-equiv-chip: chip
+equiv-chip: chip-final
 	$(call equiv_run,chip)

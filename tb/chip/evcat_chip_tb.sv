@@ -705,6 +705,12 @@ module evcat_chip_tb;
     lane_until(n, at);
   endtask
 
+  // A good packet that a later break discards. Only the receiver model sees it.
+  task automatic send_discarded(evcat_packet packet);
+    void'(receiver.classify(packet.nibbles()));
+    send_nibbles(packet.nibbles());
+  endtask
+
   task automatic host_break(int cycles = BREAK_CYCLES, bit counted = 1);
     nibble_queue_t nibbles;
     for (int i = 0; i < cycles; i++)
@@ -895,6 +901,16 @@ module evcat_chip_tb;
     check_counters();
   endtask
 
+  task automatic check_host_registers();
+    for (int i = 0; i < 8; i++)
+      host_read(ADDR_SCRATCH + 16'(i));
+    host_read(ADDR_CONTROL);
+    host_read(ADDR_TRACK_RADIUS);
+    for (int c = 0; c < CAUSES; c++)
+      host_read(ADDR_MALFORMED + 16'(c));
+    wait_replies();
+  endtask
+
   task automatic run_break();
     logic [31:0] words[$];
     evcat_packet packet;
@@ -932,14 +948,67 @@ module evcat_chip_tb;
 
       // One good write with sequence 0, then every register that could have changed
       host_write(ADDR_SCRATCH + 16'(round), 32'hC0DE_0000 + round);
-      for (int i = 0; i < 8; i++)
-        check_register(ADDR_SCRATCH + 16'(i));
-      check_register(ADDR_CONTROL);
-      check_register(ADDR_TRACK_RADIUS);
-      for (int c = 0; c < CAUSES; c++)
-        check_register(ADDR_MALFORMED + 16'(c));
+      check_host_registers();
       #2000;
     end
+
+    // A long break on an idle link. The output path is held, so the first
+    // read is parked at the core and keeps its reply, while a second read
+    // and a write behind it wait in the host FIFO, which the break clears.
+    host_write(ADDR_CONTROL, 32'd1);
+    host_read(ADDR_SCRATCH + 5);
+    send_discarded(read_packet(receiver.expected_sequence, ADDR_SCRATCH + 6));
+    words.delete();
+    words.push_back(32'hDEAD_0004);
+    send_discarded(write_packet(receiver.expected_sequence, ADDR_SCRATCH + 4, words));
+    #2000;
+    host_break(BREAK_CYCLES + 100);
+    if (receiver.expected_sequence != 0)
+      fail("model expects a number other than 0 after a break");
+
+    // A reply to the discarded read would come before the one to ID
+    host_write(ADDR_CONTROL, 32'd0);
+    check_register(ADDR_ID);
+    check_host_registers();
+
+    // A good maximum write whose frame runs on into a break
+    words.delete();
+    for (int i = 0; i < MAX_WORDS; i++)
+      words.push_back(32'hDEAD_0010 + i);
+    packet = write_packet(receiver.expected_sequence, ADDR_SCRATCH + 1, words);
+    packet.frame_nibbles = BREAK_CYCLES + 60;
+    void'(receiver.classify(packet.nibbles()));
+    send_nibbles(packet.nibbles());
+    check_register(ADDR_SCRATCH + 1);
+    host_write(ADDR_SCRATCH + 7, 32'hC0DE_0010);
+
+    // A write cut by a break after its second data word
+    packet = write_packet(receiver.expected_sequence, ADDR_SCRATCH + 2, words);
+    packet.frame_nibbles = 28;
+    begin
+      nibble_queue_t nibbles;
+      nibbles = packet.nibbles();
+      while (nibbles.size() < BREAK_CYCLES + 30)
+        nibbles.push_back(4'(next_random()));
+      void'(receiver.classify(nibbles));
+      send_nibbles(nibbles);
+    end
+    host_write(ADDR_SCRATCH + 6, 32'hC0DE_0011);
+    check_host_registers();
+
+    // Breaks back to back. Each starts 1 to 5 host_clk cycles after the one
+    // before has ended, so its frame rises in a different cycle of the reset
+    // handshake that the one before started, up to the acknowledge falling.
+    for (int gap = 1; gap <= 5; gap++) begin
+      host_break(BREAK_CYCLES + 3 * gap);
+      repeat (gap - 1) @(posedge host_clk);
+    end
+    host_break();
+
+    // More requests than the host FIFO holds, from a packet at once after the last break
+    for (int i = 0; i < 20; i++)
+      host_write(ADDR_SCRATCH + 16'(i % 8), 32'hC0DE_0100 + i);
+    check_host_registers();
     check_counters();
   endtask
 

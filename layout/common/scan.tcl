@@ -106,10 +106,10 @@ proc stitch_scan_chains {heads tails end_latch {inner_drivers {}} {end_drivers {
     if {$pair_stages} {
         set ordered [pair_synchronizer_stages $ordered]
     }
-    set segments [split_segments $ordered $count $end_drivers]
+    set segments [split_segments $ordered $count $end_drivers $pair_stages]
     set latches 0
     for {set chain 0} {$chain < $count} {incr chain} {
-        set segment [avoid_synchronizer_end [lindex $segments $chain]]
+        set segment [avoid_synchronizer_end [lindex $segments $chain] $pair_stages]
         if {[llength $end_drivers] > 0} {
             set segment [end_near_tail $segment $end_drivers [lindex $tails $chain]]
         }
@@ -179,7 +179,7 @@ proc pair_synchronizer_stages {ordered} {
 # end_drivers, the flops clocked from them and the others are cut
 # separately, and each segment takes its share of the others followed by
 # its share of the former, so that every segment holds flops to end on.
-proc split_segments {ordered count end_drivers} {
+proc split_segments {ordered count end_drivers {pair_stages 0}} {
     set groups [list $ordered]
     if {[llength $end_drivers] > 0} {
         set others {}
@@ -196,18 +196,48 @@ proc split_segments {ordered count end_drivers} {
         }
         set groups [list $others $ends]
     }
+    # With pair_stages, a cut right after a synchronizer's first stage moves
+    # on by one flop, so that a share never ends on it and the stage keeps
+    # its second stage as its only load.
+    set cuts {}
+    foreach group $groups {
+        set size [llength $group]
+        set bounds [list 0]
+        for {set chain 1} {$chain < $count} {incr chain} {
+            set cut [expr {max($chain * $size / $count, [lindex $bounds end])}]
+            while {$pair_stages && $cut < $size && $cut > 0 && [first_stage [lindex $group [expr {$cut - 1}]]]} {
+                incr cut
+            }
+            lappend bounds $cut
+        }
+        lappend bounds $size
+        lappend cuts $bounds
+    }
     set segments {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set segment {}
-        foreach group $groups {
-            set size [llength $group]
-            set first [expr {$chain * $size / $count}]
-            set last [expr {($chain + 1) * $size / $count - 1}]
+        foreach group $groups bounds $cuts {
+            set first [lindex $bounds $chain]
+            set last [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]
             set segment [concat $segment [lrange $group $first $last]]
         }
         lappend segments $segment
     }
     return $segments
+}
+
+# Whether a flop is a synchronizer's first stage: named stage1, with its
+# output going to its stage2 alone (whose scan input may still hang on it)
+proc first_stage {flop} {
+    if {[string first stage1 [$flop getName]] < 0} {
+        return 0
+    }
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads [lsort -unique [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]]
+    return [expr {[llength $loads] == 1 && [string first stage2 [lindex $loads 0]] >= 0}]
 }
 
 # Moves the flops clocked from one of inner_drivers to the middle of the
@@ -279,10 +309,14 @@ proc end_near_tail {segment end_drivers tail} {
 }
 
 # A chain may not end on the first stage of a synchronizer, whose output
-# settles only after the crossings check's window.
-proc avoid_synchronizer_end {segment} {
+# settles only after the crossings check's window. With pair_stages, only
+# a true first stage counts, since the chip's tracker has registers named
+# stage1 too: a run of them at a segment's end once pulled a second stage
+# away from its first.
+proc avoid_synchronizer_end {segment {pair_stages 0}} {
     for {set i [expr {[llength $segment] - 1}]} {$i > 0} {incr i -1} {
-        if {![string match *stage1* [[lindex $segment $i] getName]]} break
+        set flop [lindex $segment $i]
+        if {$pair_stages ? ![first_stage $flop] : ![string match *stage1* [$flop getName]]} break
     }
     if {$i == [llength $segment] - 1} {
         return $segment

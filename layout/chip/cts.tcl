@@ -63,8 +63,15 @@ if {$best ne ""} {
 
 # Timing repair
 estimate_parasitics -placement
+set held [reset_tree_nets]
+foreach net $held {
+    $net setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
+foreach net $held {
+    $net setDoNotTouch 0
+}
 
 detailed_placement
 check_placement

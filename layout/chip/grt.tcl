@@ -42,8 +42,15 @@ global_route -congestion_report_file $build/reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_both_modes -cap_margin 20 -slew_margin 20
+set held [reset_tree_nets]
+foreach net $held {
+    $net setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
+foreach net $held {
+    $net setDoNotTouch 0
+}
 detailed_placement
 global_route -end_incremental
 

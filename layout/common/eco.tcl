@@ -29,12 +29,25 @@ proc net_shapes {} {
 # edges of the lane pads make the lane inputs' setup and hold checks pull
 # against each other, and hold cells chosen on estimated wires come out
 # too slow on the routed ones, so setup goes first.
+# At the chip, timing repair leaves the reset trees built after placement
+# alone: here it strung 822 buffers along them and left a recovery check
+# at -0.83 ns.
 remove_fillers
 set before [net_shapes]
 global_route -start_incremental
 repair_design_both_modes -cap_margin 15 -slew_margin 15
+set held {}
+if {$::env(LEVEL) eq "chip"} {
+    set held [reset_tree_nets]
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+}
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
+foreach net $held {
+    $net setDoNotTouch 0
+}
 detailed_placement
 check_placement
 

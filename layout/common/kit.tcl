@@ -230,6 +230,28 @@ proc reset_tree_buffers {} {
     return $names
 }
 
+# Nets of the reset trees behind each reset synchronizer's bypass mux
+proc reset_tree_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *.u_bypass [$inst getName]]} continue
+        set pending [list [[$inst findITerm X] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                    lappend pending [[$load findITerm X] getNet]
+                }
+            }
+        }
+    }
+    puts "reset trees: [llength $nets] nets"
+    return $nets
+}
+
 proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }

@@ -3,9 +3,6 @@ source layout/common/kit.tcl
 
 open_stage 5_route {slow fast} 1
 set block [ord::get_db_block]
-extract_for_corners {slow fast}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # The pins and places of every net, to find those that the repair touches
 proc net_shapes {} {
@@ -25,51 +22,57 @@ proc net_shapes {} {
 
 # Repair
 # The margins on slew and load cover the routes that the repair changes.
-# At the chip, the late
-# edges of the lane pads make the lane inputs' setup and hold checks pull
-# against each other, and hold cells chosen on estimated wires come out
-# too slow on the routed ones, so setup goes first.
-# At the chip, timing repair leaves the reset trees built after placement
-# alone: here it strung 822 buffers along them and left a recovery check
-# at -0.83 ns.
-remove_fillers
-set before [net_shapes]
-global_route -start_incremental
-repair_design_both_modes -cap_margin 15 -slew_margin 15
-set held {}
-if {$::env(LEVEL) eq "chip"} {
-    set held [reset_tree_nets]
+# At the chip, the late edges of the lane pads make the lane inputs' setup
+# and hold checks pull against each other, and hold cells chosen on
+# estimated wires come out too slow on the routed ones, so setup goes
+# first. Timing repair there leaves the reset trees built after placement
+# alone: it strung 822 buffers along them and left a recovery check at
+# -0.83 ns. The chip also takes a second round on the first one's wires,
+# since the first left setup at -0.10 ns and a second met it.
+set rounds [expr {$::env(LEVEL) eq "chip" ? 2 : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    extract_for_corners {slow fast}
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    remove_fillers
+    set before [net_shapes]
+    global_route -start_incremental
+    repair_design_both_modes -cap_margin 15 -slew_margin 15
+    set held {}
+    if {$::env(LEVEL) eq "chip"} {
+        set held [reset_tree_nets]
+        foreach net $held {
+            $net setDoNotTouch 1
+        }
+    }
+    repair_timing -setup -setup_margin 0.1
+    repair_timing -hold -hold_margin 0.1
     foreach net $held {
-        $net setDoNotTouch 1
+        $net setDoNotTouch 0
     }
-}
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
-foreach net $held {
-    $net setDoNotTouch 0
-}
-detailed_placement
-check_placement
+    detailed_placement
+    check_placement
 
-# Wires of the nets whose pins changed or moved are taken out, so that the
-# router lays them again from the new guides.
-set touched 0
-dict for {name pins} [net_shapes] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # Wires of the nets whose pins changed or moved are taken out, so that the
+    # router lays them again from the new guides.
+    set touched 0
+    dict for {name pins} [net_shapes] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
     }
-    incr touched
-}
-puts "eco: $touched nets touched"
-global_route -end_incremental
+    puts "eco: $touched nets touched"
+    global_route -end_incremental
 
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
-check_antennas -report_file $build/reports/5_eco_antennas.rpt
-check_wiring
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1
+    check_antennas -report_file $build/reports/5_eco_antennas.rpt
+    check_wiring
+}
 
 save_stage 5_eco
 report_routed_stage 5_eco

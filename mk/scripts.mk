@@ -160,7 +160,7 @@ scripts-selftest: scripts-views
 
 	@# Port skew and flat timing: eight delay cells on one lane input of the partition
 	@tclsh tests/cases/scripts/delay_pin.tcl $(call scripts_netlist,quad) $(SCRIPTS_SELFTEST)/views/quad/quad.v \
-	  'u_lane.u_capture.rise_data[1]$$_DFF_PP0_' D 8
+	  'u_lane.u_capture.rise_data[1]$$_DFF_P_' D 8
 	@sed 's|^set view(quad,netlist) .*|set view(quad,netlist) $(SCRIPTS_SELFTEST)/views/quad/quad.v|' $(SCRIPTS_VIEWS)/quad/source.tcl \
 	  > $(SCRIPTS_SELFTEST)/views/quad/source.tcl
 	@cp $(SCRIPTS_VIEWS)/chip/source.tcl $(SCRIPTS_SELFTEST)/views/chip/source.tcl

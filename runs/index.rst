@@ -108,3 +108,14 @@ clocks. A dash means the stage was not reached.
      - \-
      - 689,700
      - :doc:`r5-chip-first-signoff`
+   * - R7
+     - 98e21d9
+     - chip
+     - sign-off (routed, GDS): OPEN (drc density, mutants tool row)
+     - +0.111
+     - 0
+     - +0.118
+     - 0
+     - density only
+     - 678,736
+     - :doc:`r7-chip-signoff-open`

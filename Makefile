@@ -70,26 +70,21 @@ CHIP_GDS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(CHIP_
 
 # Chip GDS with seal ring and fill
 # The kit's seal ring script takes its width along y, so it gets the die's
-# height as width. The kit's fill script fills the metals inside the seal
-# ring; its Activ and GatPoly step would take hours at this size and puts
-# device layers over cells, so those layers get our own fill between cells.
-# Its metal fill leaves Metal2 under the kit's global density floor and
-# some 800 um windows of Metal2 to Metal5 under theirs. Our own metal fill
-# (fill.py with metals=1) raised Metal2 to 34.4% but broke the filler width
-# and spacing rules in sign-off's DRC (run R5), so it is not used here.
-# Our Activ and GatPoly fill keeps 60 um from the die's edge, clear of the
-# seal ring's corners, where 40 um broke AFil.c and GFil.d in R5.
+# height as width. Our fill script then fills Metal1 to TopMetal2, and Activ
+# and GatPoly between the cells, to the kit's density rules with at least 2
+# points to spare. It replaces the kit's fill script: its metal fill left
+# Metal2 under the global floor and 24 windows of Metal2 to Metal5 under
+# theirs, and its Activ and GatPoly step would take hours at this size and
+# puts device layers over cells. The fill runs in four processes.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-build/chip/final.gds: build/chip/6_final.gds layout/common/fill.py
+build/chip/final.gds: build/chip/6_final.gds layout/chip/fill.py
 	@echo "chip: seal ring and fill"
 	@read width height < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' build/chip/final.def); \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
 	  -rd input=build/chip/6_final.gds -rd output=build/chip/sealed.gds > build/chip/logs/sealring.log 2>&1 \
 	  || { tail -20 build/chip/logs/sealring.log; exit 1; }
-	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=build/chip/metal_fill.gds -rd no_activ \
-	  build/chip/sealed.gds > build/chip/logs/metal_fill.log 2>&1 || { tail -20 build/chip/logs/metal_fill.log; exit 1; }
-	@klayout -zz -r layout/common/fill.py -rd input=build/chip/metal_fill.gds -rd output=$@ -rd margin=60 \
+	@klayout -zz -r layout/chip/fill.py -rd input=build/chip/sealed.gds -rd output=$@ -rd jobs=4 \
 	  > build/chip/logs/fill.log 2>&1 || { tail -20 build/chip/logs/fill.log; exit 1; }
 
 # Partition

@@ -119,3 +119,14 @@ clocks. A dash means the stage was not reached.
      - density only
      - 678,736
      - :doc:`r7-chip-signoff-open`
+   * - R8
+     - 1584cae
+     - chip
+     - sign-off (routed, GDS, own fill): FAIL on a stale pending row only
+     - +0.111
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 678,736
+     - :doc:`r8-chip-fill`

@@ -110,3 +110,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 8.0
+
+# Outline at RTL freeze: four strips and 30 um channels, the top region at 64%, core ring and pad ring (3,425.44 x 3,347.74 um).
+[[goal]]
+figure = "die_area_um2"
+max = 11500000

@@ -134,5 +134,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top scan segment is stitched in the layout flow between the last partition and the scan_out pads"
 
+# The partitions are hardened blocks whose own sign-off runs its mutants on
+# the same RTL, and the levels check ties this run to that report, so the
+# chip's mutants are drawn from the top's own logic.
+[[mutants.keep]]
+module = "evcat_quad"
+reason = "hardened partition with its own mutants run on the same RTL, tied to this run by the levels check"
+
 [power]
 workload = "test=workload"

@@ -54,3 +54,8 @@ max = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 20
+
+# Outline at RTL freeze: the strip at 1:3.7 and 65% utilization of the synthesized cells with scan (2,253.12 x 619.92 um).
+[[goal]]
+figure = "die_area_um2"
+max = 1400000

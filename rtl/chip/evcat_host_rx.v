@@ -21,7 +21,7 @@ module evcat_host_rx (
     output wire [7*8-1:0] malformed_count
 );
 
-    function [7:0] gray_to_binary;
+    function automatic [7:0] gray_to_binary;
         input [7:0] gray;
         integer i;
         begin

@@ -24,7 +24,7 @@ module evcat_host_rx_fifo (
     output wire [48:0] read_entry
 );
 
-    function [4:0] gray_to_binary;
+    function automatic [4:0] gray_to_binary;
         input [4:0] gray;
         integer i;
         begin

@@ -31,7 +31,7 @@ module evcat_host_rx_parser (
     localparam [2:0] CAUSE_SEQUENCE = 3'd5;
     localparam [2:0] CAUSE_OVERRUN = 3'd6;
 
-    function [15:0] crc_step;
+    function automatic [15:0] crc_step;
         input [15:0] crc;
         input [3:0]  data;
         integer b;

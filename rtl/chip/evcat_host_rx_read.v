@@ -15,7 +15,7 @@ module evcat_host_rx_read (
     input  wire        req_take
 );
 
-    function [4:0] gray_to_binary;
+    function automatic [4:0] gray_to_binary;
         input [4:0] gray;
         integer i;
         begin

@@ -38,16 +38,14 @@ module evcat_merge (
     localparam DEPTH = 4;
     localparam WIDTH = 56;
 
-    integer n;
-    integer k;
-
     // Partition pin registers
     reg [3:0]      pin_admit;
     reg [3:0]      pin_valid;
     reg [3:0]      pin_corner;
     reg [4*WIDTH-1:0] pin_result;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : pin_capture
+        integer n;
         if (!rst_n) begin
             pin_admit <= 4'd0;
             pin_valid <= 4'd0;
@@ -79,7 +77,9 @@ module evcat_merge (
     reg [1:0] taken;
     reg [1:0] candidate;
 
-    always @(*) begin
+    always @(*) begin : arbiter
+        integer n;
+        integer k;
         for (n = 0; n < 4; n = n + 1)
             queue_ready[n] = queue_level[n] != 3'd0;
 
@@ -101,7 +101,8 @@ module evcat_merge (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : corner_queues
+        integer n;
         if (!rst_n) begin
             for (n = 0; n < 4; n = n + 1) begin
                 queue_head[n] <= 2'd0;
@@ -140,7 +141,8 @@ module evcat_merge (
     end
 
     // Counter strobes
-    always @(*) begin
+    always @(*) begin : counter_strobes
+        integer n;
         for (n = 0; n < 4; n = n + 1) begin
             admitted[n] = pin_admit[n];
             cornered[n] = pin_valid[n] & pin_corner[n];

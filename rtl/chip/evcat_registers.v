@@ -45,8 +45,6 @@ module evcat_registers (
     localparam [1:0] EXECUTE = 2'd1;
     localparam [1:0] WAIT = 2'd2;
 
-    integer n;
-
     // Request sequencer
     reg  [1:0]  state;
     reg  [1:0]  wait_count;
@@ -97,13 +95,15 @@ module evcat_registers (
         end
     end
 
-    always @(*) begin
+    always @(*) begin : drop_sum
+        integer n;
         drops = {2'd0, queue_dropped_strobe};
         for (n = 0; n < 4; n = n + 1)
             drops = drops + {2'd0, merge_dropped_strobe[n]};
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : partition_counts
+        integer n;
         if (!rst_n) begin
             for (n = 0; n < 4; n = n + 1) begin
                 events[n] <= 32'd0;
@@ -163,7 +163,8 @@ module evcat_registers (
     end
 
     // Sequencer, settings and partition ports
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : register_access
+        integer n;
         if (!rst_n) begin
             state <= IDLE;
             wait_count <= 2'd0;

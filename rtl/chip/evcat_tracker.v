@@ -31,7 +31,7 @@ module evcat_tracker (
     // Match key: 0 and the distance when in range, else all ones
     // The borrow of each difference picks the other order, so no separate
     // comparator sits ahead of the absolute value.
-    function [7:0] match_key;
+    function automatic [7:0] match_key;
         input [6:0] track_x;
         input [6:0] track_y;
         input [6:0] corner_x;
@@ -57,7 +57,7 @@ module evcat_tracker (
     endfunction
 
     // Winner of four keys, the lowest position on a tie
-    function [1:0] pick4;
+    function automatic [1:0] pick4;
         input [31:0] keys;
         reg [7:0] k0;
         reg [7:0] k1;
@@ -78,8 +78,6 @@ module evcat_tracker (
                 pick4 = 2'd3;
         end
     endfunction
-
-    integer i;
 
     // Track state
     reg [TRACKS-1:0] track_valid;
@@ -166,7 +164,8 @@ module evcat_tracker (
     reg [12:0] stage1_flow_y;
     reg [6:0]  stage1_radius;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : track_keys
+        integer i;
         if (!rst_n) begin
             stage1_keys <= {TRACKS{NO_MATCH}};
             stage1_valid <= 1'b0;
@@ -217,7 +216,8 @@ module evcat_tracker (
     reg [1:0]          pick;
     reg [1:0]          sub_pick;
 
-    always @(*) begin
+    always @(*) begin : key_tree
+        integer i;
         masked_keys = stage1_keys;
         for (i = 0; i < TRACKS; i = i + 1) begin
             if (stage3_select[i])
@@ -291,7 +291,8 @@ module evcat_tracker (
     reg [5:0]        chosen_track;
     reg [TRACKS-1:0] chosen_select;
 
-    always @(*) begin
+    always @(*) begin : track_choice
+        integer i;
         final_pick = pick4(stage2_keys);
         tree_key = stage2_keys[8*final_pick +: 8];
         tree_index = stage2_index[6*final_pick +: 6];
@@ -350,7 +351,8 @@ module evcat_tracker (
     end
 
     // Stage 4: position write and flow read
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin : track_write
+        integer i;
         if (!rst_n) begin
             track_valid <= {TRACKS{1'b0}};
             for (i = 0; i < TRACKS; i = i + 1) begin

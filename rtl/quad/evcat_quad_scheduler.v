@@ -69,9 +69,6 @@ module evcat_quad_scheduler #(
     localparam [1:0] SURFACE_INIT = 2'd1;
     localparam [1:0] SURFACE_READY = 2'd2;
 
-    integer e;
-    integer b;
-
     // frame counter
     reg [2:0] frame;
 
@@ -91,7 +88,8 @@ module evcat_quad_scheduler #(
     reg [ENGINES-1:0] engine_writeback;
     reg [4:0]         phase;
 
-    always @* begin
+    always @* begin : engine_phases
+        integer e;
         for (e = 0; e < ENGINES; e = e + 1) begin
             phase = engine_phase[5*e +: 5];
             engine_busy[e] = (phase != 5'd0);
@@ -275,7 +273,8 @@ module evcat_quad_scheduler #(
     reg [14:0] writeback_t;
     reg        writeback_pol;
 
-    always @* begin
+    always @* begin : writeback_pick
+        integer e;
         writeback_go = 1'b0;
         writeback_x = 6'd0;
         writeback_y = 6'd0;
@@ -366,7 +365,8 @@ module evcat_quad_scheduler #(
     reg  [4*8-1:0] read_addr;
     reg  [3:0]     writeback_hit;
 
-    always @* begin
+    always @* begin : bank_requests
+        integer b;
         for (b = 0; b < 4; b = b + 1) begin
             read_hit[b] = plan_read[b] | (admit & first_read[b]);
             read_addr[8*b +: 8] = admit ? first_addr[8*b +: 8] : plan_addr[8*b +: 8];
@@ -401,7 +401,8 @@ module evcat_quad_scheduler #(
     // next bank controls, one source per bank and cycle
     assign bank_event = read_hit;
 
-    always @* begin
+    always @* begin : bank_controls
+        integer b;
         for (b = 0; b < 4; b = b + 1) begin
             bank_enable[b] = init_active | writeback_hit[b] | read_hit[b] | scrub_grant[b];
             bank_write[b] = init_active | writeback_hit[b] | (scrub_grant[b] & scrub_write[b]);

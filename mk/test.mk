@@ -10,7 +10,7 @@ COVERAGE_TARGETS := $(addprefix coverage-,$(LEVELS))
 
 .PHONY: test lock $(BENCH_TARGETS) $(MUTANT_TARGETS) $(COVERAGE_TARGETS)
 
-test: lock $(BENCH_TARGETS)
+test: lock unit unit-selftest $(BENCH_TARGETS)
 
 lock:
 	$(SIGNOFF) lock

@@ -267,17 +267,19 @@ module evcat_chip_output_tb;
     compare("after reset");
 
     $display("records taken %0d, drops %0d, replies %0d", taken, drops, replies);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
+    end
     $finish;
   end
 
   initial begin
     #1ms;
     $display("BENCH FAIL: watchdog");
-    $finish;
+    $fatal(1, "watchdog");
   end
 
 endmodule

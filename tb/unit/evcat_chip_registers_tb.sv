@@ -287,17 +287,19 @@ module evcat_chip_registers_tb;
     settle();
     read_expect(16'h0019, 32'(taken_count));
 
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
+    end
     $finish;
   end
 
   initial begin
     #2ms;
     $display("BENCH FAIL: watchdog");
-    $finish;
+    $fatal(1, "watchdog");
   end
 
 endmodule

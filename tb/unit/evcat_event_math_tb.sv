@@ -18,6 +18,13 @@ module evcat_event_math_tb;
 
     always #3.2 clk = ~clk;
 
+    // Watchdog
+    initial begin
+        #2ms;
+        $display("BENCH FAIL: watchdog");
+        $fatal(1, "watchdog");
+    end
+
     // The arithmetic takes the event's time and thresholds a cycle before
     // start, as the engine holds them from admission, so the start and the
     // patch reach it through one register here.
@@ -523,7 +530,8 @@ module evcat_event_math_tb;
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
-            $display("BENCH FAIL, %0d errors", errors);
+            $display("BENCH FAIL: %0d errors", errors);
+            $fatal(1, "%0d errors", errors);
         end
         $finish;
     end

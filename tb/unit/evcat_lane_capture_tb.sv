@@ -33,6 +33,13 @@ module evcat_lane_capture_tb;
     int errors = 0;
     logic [15:0] expected[$];
 
+    // Watchdog
+    initial begin
+        #1ms;
+        $display("BENCH FAIL: watchdog");
+        $fatal(1, "watchdog");
+    end
+
     always #(LANE_PERIOD / 2) lane_clk = ~lane_clk;
 
     always @(posedge lane_clk) begin

@@ -486,6 +486,7 @@ module evcat_lane_tb;
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL: %0d errors", errors);
+            $fatal(1, "%0d errors", errors);
         end
         $finish;
     end

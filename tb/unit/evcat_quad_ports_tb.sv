@@ -29,6 +29,13 @@ module evcat_quad_ports_tb;
     always #3.2 core_clk = ~core_clk;
     always #10 lane_clk = ~lane_clk;
 
+    // Watchdog
+    initial begin
+        #1ms;
+        $display("BENCH FAIL: watchdog");
+        $fatal(1, "watchdog");
+    end
+
     evcat_quad dut (
         .lane_clk  (lane_clk),
         .lane_data (lane_data),
@@ -233,10 +240,12 @@ module evcat_quad_ports_tb;
             $error("too few results");
             errors++;
         end
-        if (errors == 0)
+        if (errors == 0) begin
             $display("BENCH PASS");
-        else
+        end else begin
             $display("BENCH FAIL: %0d errors", errors);
+            $fatal(1, "%0d errors", errors);
+        end
         $finish;
     end
 

@@ -32,6 +32,13 @@ module evcat_quad_surface_tb;
 
     always #3.2 clk = ~clk;
 
+    // Watchdog
+    initial begin
+        #10ms;
+        $display("BENCH FAIL: watchdog");
+        $fatal(1, "watchdog");
+    end
+
     longint true_now = 0;
     wire [14:0] now_time = true_now[14:0];
 
@@ -345,10 +352,12 @@ module evcat_quad_surface_tb;
             $error("no corner seen");
             errors++;
         end
-        if (errors == 0)
+        if (errors == 0) begin
             $display("BENCH PASS");
-        else
+        end else begin
             $display("BENCH FAIL: %0d errors", errors);
+            $fatal(1, "%0d errors", errors);
+        end
         $finish;
     end
 

@@ -256,17 +256,19 @@ module evcat_tracker_tb;
       $display("the stimulus missed its cases");
       errors++;
     end
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
+    end
     $finish;
   end
 
   initial begin
     #1ms;
     $display("BENCH FAIL: watchdog");
-    $finish;
+    $fatal(1, "watchdog");
   end
 
 endmodule

@@ -1,0 +1,145 @@
+# Unit testbenches of single blocks in tb/unit
+
+-include tools/unit.mk
+
+UNIT := build/unit
+UNIT_MISSES := tb/unit/misses.txt
+UNIT_BENCHES := $(patsubst tb/unit/%_tb.sv,%,$(sort $(wildcard tb/unit/*_tb.sv)))
+UNIT_TARGETS := $(addprefix unit-,$(UNIT_BENCHES))
+
+# Every bench ends on its own watchdog in simulated time. The wall-clock
+# limit catches a run that stops advancing time.
+UNIT_WALL := 120
+
+UNIT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+UNIT_MODELS = \
+  $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(UNIT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(UNIT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+UNIT_RTL = $(sort $(wildcard rtl/common/*.v rtl/quad/*.v rtl/chip/*.v))
+UNIT_PACKAGES := model/evcat_model_pkg.sv model/evcat_chip_model_pkg.sv
+
+# One bench
+# A bench passes when the simulator exits 0 and its last BENCH line is
+# BENCH PASS. A bench named in the list of misses must fail, and one that
+# passes there fails the run, so that the list stays true. Leaves the
+# result word in $result and 1 in $status on a failure.
+# $(call unit_run,BENCH,RTL,FOLDER,MISSES)
+define unit_run
+mkdir -p $(3); \
+{ $(call unit_options,$(UNIT_MODELS) $(2),$(UNIT_PACKAGES) tb/unit/$(1)_tb.sv); } > $(3)/files.f; \
+start=$$(date +%s%N); \
+timeout $(UNIT_WALL) $(call unit_command,$(1)_tb,$(3)/files.f) > $(3)/sim.log 2>&1; code=$$?; \
+seconds=$$(awk "BEGIN { printf \"%.2f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+last=$$(grep '^BENCH' $(3)/sim.log | tail -1); \
+[ $$code -ne 124 ] || last="no end within $(UNIT_WALL) s"; \
+reason=$$(awk -v bench=$(1) '$$1 == bench { found = 1; $$1 = ""; sub(/^ +/, ""); print } END { exit !found }' $(4)); \
+listed=$$?; \
+status=0; \
+if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+  if [ $$listed -eq 0 ]; then \
+    result=FAIL; status=1; \
+    echo "FAIL  $(1): passes, but $(4) lists it as a miss"; \
+  else \
+    result=PASS; \
+    printf "PASS  %-22s %6s s\n" $(1) $$seconds; \
+  fi; \
+else \
+  if [ $$listed -eq 0 ]; then \
+    result=MISS; \
+    echo "MISS  $(1): $${last:-no BENCH line} (exit $$code), listed: $$reason"; \
+  else \
+    result=FAIL; status=1; \
+    echo "FAIL  $(1): $${last:-no BENCH line} (exit $$code), log $(3)/sim.log"; \
+  fi; \
+  grep -m 4 -E '^(ERROR|FATAL|error)' $(3)/sim.log | sed 's/^/      /'; \
+  grep -q '^BENCH' $(3)/sim.log || tail -8 $(3)/sim.log | sed 's/^/      /'; \
+fi
+endef
+
+define unit_inputs
+	@test -n "$(UNIT_SIM)" || { echo "FAIL  no simulator command: tools/unit.mk is missing"; exit 1; }
+	@test -f $(UNIT_MISSES) || { echo "FAIL  no list of misses $(UNIT_MISSES)"; exit 1; }
+endef
+
+# Every bench, then the verdict
+# Each name in the list of misses must be a bench.
+.PHONY: unit $(UNIT_TARGETS)
+unit:
+	$(unit_inputs)
+	@test -n "$(UNIT_BENCHES)" || { echo "FAIL  no testbench in tb/unit"; exit 1; }
+	@stale=$$(awk '!/^#/ && NF { print $$1 }' $(UNIT_MISSES) | grep -vxF "$$(printf '%s\n' $(UNIT_BENCHES))"); \
+	  [ -z "$$stale" ] || { echo "FAIL  $(UNIT_MISSES) lists no such bench: $$stale"; exit 1; }
+	@passed=0; failed=0; missed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  $(call unit_run,$${bench},$(UNIT_RTL),$(UNIT)/$${bench},$(UNIT_MISSES)); \
+	  case $$result in \
+	    PASS) passed=$$((passed + 1)) ;; \
+	    MISS) missed=$$((missed + 1)) ;; \
+	    *) failed=$$((failed + 1)) ;; \
+	  esac; \
+	done; \
+	echo "unit: $$passed passed, $$failed failed"; \
+	[ $$missed -eq 0 ] || echo "unit: $$missed listed as misses in $(UNIT_MISSES)"; \
+	[ $$failed -eq 0 ]
+
+$(UNIT_TARGETS): unit-%:
+	$(unit_inputs)
+	@$(call unit_run,$*,$(UNIT_RTL),$(UNIT)/$*,$(UNIT_MISSES)); exit $$status
+
+# Self-test
+# Each fault goes into a copy of one RTL file, and the bench above it must
+# fail: the lane capture with its two nibbles of a byte swapped on its
+# checks, and a tracker that never takes a corner on its watchdog. The
+# failing bench listed as a miss must then pass as a MISS, and the bench on
+# the good RTL listed as a miss must fail.
+UNIT_SELFTEST := $(UNIT)/selftest
+
+UNIT_FAULT_nibble_swap := s/first_byte <= {rise_data, fall_data}/first_byte <= {fall_data, rise_data}/
+UNIT_FAULT_tracker_stall := s/assign ready = ~phase;/assign ready = 1'b0;/
+
+# $(call unit_fault,NAME,RTL_FILE,BENCH,EXPECTED)
+define unit_fault
+	@mkdir -p $(UNIT_SELFTEST)/$(1)
+	@sed "$(UNIT_FAULT_$(1))" $(2) > $(UNIT_SELFTEST)/$(1)/$(notdir $(2))
+	@! cmp -s $(2) $(UNIT_SELFTEST)/$(1)/$(notdir $(2)) \
+	  || { echo "FAIL  $(1): the line to change was not found in $(2)"; exit 1; }
+	@{ $(call unit_run,$(3),$(filter-out $(2),$(UNIT_RTL)) $(UNIT_SELFTEST)/$(1)/$(notdir $(2)),$(UNIT_SELFTEST)/$(1),$(UNIT_SELFTEST)/no_misses.txt); } \
+	  > $(UNIT_SELFTEST)/$(1)/result.txt; \
+	  if [ $$status -eq 1 ] && grep -qE '^FAIL  $(3): $(4) \(exit [1-9]' $(UNIT_SELFTEST)/$(1)/result.txt; then \
+	    echo "PASS  $(1): the bench failed"; sed 's/^/      /' $(UNIT_SELFTEST)/$(1)/result.txt; \
+	  else \
+	    echo "FAIL  $(1): the bench did not fail with $(4)"; cat $(UNIT_SELFTEST)/$(1)/result.txt; exit 1; \
+	  fi
+endef
+
+.PHONY: unit-selftest
+unit-selftest:
+	@rm -rf $(UNIT_SELFTEST)
+	@mkdir -p $(UNIT_SELFTEST)/listed_fault $(UNIT_SELFTEST)/listed_pass
+	@: > $(UNIT_SELFTEST)/no_misses.txt
+	$(call unit_fault,nibble_swap,rtl/quad/evcat_lane_capture.v,evcat_lane_capture,BENCH FAIL: [0-9]+ errors)
+	$(call unit_fault,tracker_stall,rtl/chip/evcat_tracker.v,evcat_tracker,BENCH FAIL: watchdog)
+
+	@# Misses list
+	@echo "evcat_lane_capture  nibble order" > $(UNIT_SELFTEST)/misses.txt
+	@copy=$(UNIT_SELFTEST)/nibble_swap/evcat_lane_capture.v; \
+	  { $(call unit_run,evcat_lane_capture,$(filter-out rtl/quad/evcat_lane_capture.v,$(UNIT_RTL)) $$copy,$(UNIT_SELFTEST)/listed_fault,$(UNIT_SELFTEST)/misses.txt); } \
+	  > $(UNIT_SELFTEST)/listed_fault/result.txt; \
+	  if [ $$status -eq 0 ] && grep -q '^MISS  evcat_lane_capture' $(UNIT_SELFTEST)/listed_fault/result.txt; then \
+	    echo "PASS  a listed bench that fails is a miss: $$(head -1 $(UNIT_SELFTEST)/listed_fault/result.txt)"; \
+	  else \
+	    echo "FAIL  a listed bench that fails is not a miss"; cat $(UNIT_SELFTEST)/listed_fault/result.txt; exit 1; \
+	  fi
+	@{ $(call unit_run,evcat_lane_capture,$(UNIT_RTL),$(UNIT_SELFTEST)/listed_pass,$(UNIT_SELFTEST)/misses.txt); } \
+	  > $(UNIT_SELFTEST)/listed_pass/result.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  evcat_lane_capture: passes' $(UNIT_SELFTEST)/listed_pass/result.txt; then \
+	    echo "PASS  a listed bench that passes fails: $$(head -1 $(UNIT_SELFTEST)/listed_pass/result.txt)"; \
+	  else \
+	    echo "FAIL  a listed bench that passes did not fail"; cat $(UNIT_SELFTEST)/listed_pass/result.txt; exit 1; \
+	  fi

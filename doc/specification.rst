@@ -65,6 +65,39 @@ because a latch there would drive ``scan_out`` half a cycle late: the output
 must settle by 40 - 16 - 1.2 = 22.8 ns, and a latch opening at 20 ns plus the
 4.5 ns of a 10 pF pad misses that before any clock tree.
 
+Board-side drive
+~~~~~~~~~~~~~~~~
+
+Every input enters through an ``sg13g2_IOPadIn``, whose pin presents
+0.22 pF in the kit's Liberty at every corner. The 70 x 70 um bond pad over
+the pad cell, the bond wire, the package and the board trace belong to the
+board: the sender charges them, and the chip is timed from the edge that
+arrives at the pad pin. The extracted parasitics of both the layout flow and
+sign-off therefore leave the net from a port to its pad out, so that timing
+sees the pad's own 0.22 pF. (The layout tool's extractor makes 1.6 pF of the
+bond pad's stacked pin layers on that net, where the metal is one plate of
+about 0.1 pF, so the flow writes the parasitics of routed nets only.)
+
+The board must deliver every input edge at the pad as fast as an
+``sg13g2_buf_4`` driving the pad pin, which the constraints and sign-off use
+as the model of every sender (sensor, host, clock sources and tester):
+
+=========  ======================  ======================
+Corner     Rising edge at the pad  Falling edge at the pad
+=========  ======================  ======================
+slow       0.53 ns                 0.41 ns
+typical    0.34 ns                 0.25 ns
+fast       0.22 ns                 0.17 ns
+=========  ======================  ======================
+
+The pad passes a rising edge in about 0.15 ns at the slow corner whatever its
+slope, but its falling delay grows by about 0.55 ns for each ns of input
+transition. The lane clocks capture on falling edges too, so the board's
+edge rate is part of their 3.5 ns insertion budget. With the model's edges
+the lane clocks have 2.0 ns of insertion at the slow corner. With 1.5 ns
+edges they would have about 2.6 ns, still within the limit, but the chip's
+timing was closed and signed off only at the model's edges.
+
 Resets
 ~~~~~~
 

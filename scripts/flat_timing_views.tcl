@@ -86,10 +86,21 @@ if {$level eq "chip"} {
 read_db $database
 source $platform/setRC.tcl
 set spef $out/$level.spef
+set spefs [dict create slow $spef typ $spef fast $spef]
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $spef
+    # As the flow's own extraction: routed nets only, and the capacitance
+    # scaled per corner as sign-off scales it
+    source layout/common/kit.tcl
+    write_routed_spef $spef
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        dict set spefs $corner $out/${level}_$corner.spef
+        set file [open [dict get $spefs $corner] w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $file
+    }
     set parasitics "extracted from the routed database"
 } else {
     estimate_parasitics -placement -spef_file $spef
@@ -99,7 +110,7 @@ write_verilog $out/$level.v
 
 puts $source_file [list set view($level,netlist) $out/$level.v]
 foreach corner {slow typ fast} {
-    puts $source_file [list set view($level,spef,$corner) $spef]
+    puts $source_file [list set view($level,spef,$corner) [dict get $spefs $corner]]
 }
 puts $source_file [list set view($level,tree) $tree]
 set tree_note [expr {$tree ? "with its clock tree" : "no clock tree yet"}]

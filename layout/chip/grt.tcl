@@ -42,7 +42,11 @@ global_route -congestion_report_file $build/reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_both_modes -cap_margin 20 -slew_margin 20
-set held [reset_tree_nets]
+# The lane inputs' hold slack is over 1.7 ns at both corners, yet hold
+# repair here put 0.8 ns of delay cells on lane_data[5] alone, which took
+# lane 1's input spread to 1.2 ns against its 1.0 ns budget. So their nets
+# are held, as the reset trees are.
+set held [concat [reset_tree_nets] [lane_input_nets]]
 foreach net $held {
     $net setDoNotTouch 1
 }

@@ -22,14 +22,14 @@ proc net_shapes {} {
 
 # Repair
 # The margins on slew and load cover the routes that the repair changes.
-# At the chip, the late edges of the lane pads make the lane inputs' setup
-# and hold checks pull against each other, and hold cells chosen on
-# estimated wires come out too slow on the routed ones, so setup goes
-# first. Timing repair there leaves the reset trees built after placement
-# alone: it strung 822 buffers along them and left a recovery check at
-# -0.83 ns. The chip also takes a second round on the first one's wires,
-# since the first left setup at -0.10 ns and a second met it.
+# Hold cells chosen on estimated wires come out too slow on the routed
+# ones, so setup goes first. At the chip, timing repair leaves alone the
+# reset trees built after placement (it strung 822 buffers along them and
+# left a recovery check at -0.83 ns) and the lane inputs, as on the global
+# routes (grt.tcl). The chip also takes a second round on the first one's
+# wires, since the first left setup at -0.10 ns and a second met it.
 set rounds [expr {$::env(LEVEL) eq "chip" ? 2 : 1}]
+
 for {set round 1} {$round <= $rounds} {incr round} {
     extract_for_corners {slow fast}
     report_worst_slack -max -digits 3
@@ -40,7 +40,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_design_both_modes -cap_margin 15 -slew_margin 15
     set held {}
     if {$::env(LEVEL) eq "chip"} {
-        set held [reset_tree_nets]
+        set held [concat [reset_tree_nets] [lane_input_nets]]
         foreach net $held {
             $net setDoNotTouch 1
         }

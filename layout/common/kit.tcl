@@ -124,14 +124,34 @@ proc check_route_entry {} {
     }
 }
 
+# Parasitics of routed nets only. Nets without wires are left out, as
+# sign-off's extraction leaves them, since their only metal is pin shapes
+# that the cells' views already count. On each pad's board-facing net the
+# extractor makes 1.6 pF of the bond pad's stacked pin layers, against the
+# pad's own 0.22 pF.
+proc write_routed_spef {file} {
+    global platform
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    set nets [get_nets $names]
+    if {[llength $nets] != [llength $names]} {
+        error "[llength $names] routed nets, but [llength $nets] found by name for the SPEF"
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef -nets $nets $file
+}
+
 # Extracted parasitics as sign-off reads them. The kit's rules are
 # nominal, and sign-off scales their capacitance by 1.12 at the slow
 # corner and 0.88 at the fast one, the spread of the kit's other rules.
 proc extract_for_corners {scenes} {
-    global build platform
+    global build
     set scales {slow 1.12 typ 1.0 fast 0.88}
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/extracted.spef
+    write_routed_spef $build/extracted.spef
     set file [open $build/extracted.spef]
     set text [read $file]
     close $file
@@ -167,13 +187,12 @@ proc report_routed_stage {name} {
 
 # Hand-off files of a routed level, fillers left out of the netlist
 proc write_final_views {} {
-    global build platform
+    global build
     write_def $build/final.def
     write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build/final.v
     write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build/final_pg.v
     write_sdc -no_timestamp $build/final.sdc
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/final.spef
+    write_routed_spef $build/final.spef
 }
 
 proc save_stage {name} {
@@ -249,6 +268,21 @@ proc reset_tree_nets {} {
         }
     }
     puts "reset trees: [llength $nets] nets"
+    return $nets
+}
+
+# Nets from the lane pads to the partitions, which timing repair leaves
+# alone at the chip so that the five inputs of a lane keep their spread
+proc lane_input_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match u_pad_lane_data_* [$inst getName]] || [string match u_pad_lane_frame_* [$inst getName]]} {
+            lappend nets [[$inst findITerm p2c] getNet]
+        }
+    }
+    if {[llength $nets] != 20} {
+        error "found [llength $nets] lane input nets, not 20"
+    }
     return $nets
 }
 

@@ -258,8 +258,11 @@ on seeing it, clears its read pointer and its copy of the commit pointer,
 holds them, and raises an acknowledge. Only on seeing the acknowledge does
 the write side clear its pointers and drop the request. The core side then
 leaves reset and drops the acknowledge, and the write side runs again once
-the acknowledge has fallen. A break during the handshake starts a new
-request after it. The core may still take requests committed before the
+the acknowledge has fallen. No new break can start during the handshake,
+which takes a few host_clk cycles where a break needs 256, so the write side
+keeps no pending break; ``make formal`` proves this at the interface's clock
+rates on the RTL. The protocol model has no clock rates, so it still lets a
+break arrive during the release and serves it after. The core may still take requests committed before the
 break until its own reset, which is the order that a host sees anyway.
 
 Receiver reset. After a break the core side is held in reset through the

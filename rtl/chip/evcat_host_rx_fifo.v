@@ -48,7 +48,6 @@ module evcat_host_rx_fifo (
     localparam [1:0] RELEASE = 2'd3;
 
     reg  [1:0]  state;
-    reg         break_pending;
 
     wire        running = (state == RUN);
     wire        clear_now = (state == REQUEST) && reset_ack;
@@ -59,12 +58,13 @@ module evcat_host_rx_fifo (
     wire        store_entry = write && room;
 
     // The request stays up through the whole break, so the core side is
-    // held in reset until rx_frame falls. A break that starts while the
-    // acknowledge is still falling is kept and served next.
+    // held in reset until rx_frame falls. No new break can start before the
+    // acknowledge has fallen, because the handshake takes a few host_clk
+    // cycles and a break needs 256. tests/formal/host_rx_fifo proves this
+    // at the interface's clock rates.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= RUN;
-            break_pending <= 1'b0;
             reset_request <= 1'b0;
         end else begin
             case (state)
@@ -87,15 +87,7 @@ module evcat_host_rx_fifo (
                 end
                 default: begin
                     if (!reset_ack) begin
-                        if (break_pending || break_active) begin
-                            state <= REQUEST;
-                            reset_request <= 1'b1;
-                        end else begin
-                            state <= RUN;
-                        end
-                        break_pending <= 1'b0;
-                    end else if (break_active) begin
-                        break_pending <= 1'b1;
+                        state <= RUN;
                     end
                 end
             endcase

@@ -158,6 +158,13 @@ scripts-selftest: scripts-views
 	    echo "PASS  clock slew failed on the 50 ps limit"; \
 	  else echo "FAIL  clock slew did not fail on the 50 ps limit"; exit 1; fi
 
+	@# Clock pad input: 2 pF on the board side of one lane clock's pad
+	@EXTRA_SDC=tests/cases/scripts/pad_edge_load.sdc $(call flat_run,clock_skew,slow,func,$(SCRIPTS_SELFTEST)/pad_edge.log,$(SCRIPTS_VIEWS)); \
+	  if [ $$status -ne 0 ] && [ $$(grep -c '^FAIL  .* pad input slow' $(SCRIPTS_SELFTEST)/pad_edge.log) -eq 1 ] \
+	     && grep -q '^FAIL  lane_clk2 pad input slow' $(SCRIPTS_SELFTEST)/pad_edge.log; then \
+	    echo "PASS  clock pad input failed on the loaded lane clock: $$(grep '^FAIL  lane_clk2 pad input' $(SCRIPTS_SELFTEST)/pad_edge.log)"; \
+	  else echo "FAIL  clock pad input did not fail on the loaded lane clock alone"; grep -E '^(PASS|FAIL)' $(SCRIPTS_SELFTEST)/pad_edge.log; exit 1; fi
+
 	@# Port skew and flat timing: eight delay cells on one lane input of the partition
 	@tclsh tests/cases/scripts/delay_pin.tcl $(call scripts_netlist,quad) $(SCRIPTS_SELFTEST)/views/quad/quad.v \
 	  'u_lane.u_capture.rise_data[1]$$_DFF_P_' D 8

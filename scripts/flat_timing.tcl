@@ -26,6 +26,19 @@ foreach {check delay} {setup max hold min} {
     report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded \
         -fields {slew capacitance fanout input_pin} -digits 3 > $file
     report_checks -path_delay $delay -slack_max 0 -group_path_count 1000 -format end -digits 3 >> $file
+
+    # Ten worst endpoints over every group, one path each
+    set file [open $reports/worst_${check}_${mode}_$corner.txt w]
+    puts $file [format "%-8s %-60s %-60s %s" slack startpoint endpoint "launch/capture clock"]
+    set worst_paths [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 \
+        -sort_by_slack]
+    foreach path [lrange [lsort -command {apply {{a b} {
+        expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $worst_paths] 0 9] {
+        set clocks "[get_name [get_property $path startpoint_clock]]/[get_name [get_property $path endpoint_clock]]"
+        puts $file [format "%-8.3f %-60s %-60s %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $clocks]
+    }
+    close $file
 }
 
 finish $check_name

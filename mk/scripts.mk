@@ -152,11 +152,11 @@ scripts-selftest: scripts-views
 	    echo "PASS  clock skew failed on the late lane clock: lane_clk2 $$late ns against lane_clk1 $$other ns"; \
 	  else echo "FAIL  clock skew did not fail on the late lane clock"; grep -E '^(PASS|FAIL)' $(SCRIPTS_SELFTEST)/clock_skew.log; exit 1; fi
 
-	@# Clock slew: a clock-path limit of 50 ps, which no tree meets
+	@# Clock slew: a clock-path limit of 20 ps, which no tree meets (the fast corner's tree came to 49 ps on one layout)
 	@SLEW_SDC=tests/cases/scripts/clock_slew_limit.sdc $(call flat_run,clock_skew,fast,shift,$(SCRIPTS_SELFTEST)/clock_slew.log,$(SCRIPTS_VIEWS)); \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL  clock slew shift fast' $(SCRIPTS_SELFTEST)/clock_slew.log; then \
-	    echo "PASS  clock slew failed on the 50 ps limit"; \
-	  else echo "FAIL  clock slew did not fail on the 50 ps limit"; exit 1; fi
+	    echo "PASS  clock slew failed on the 20 ps limit"; \
+	  else echo "FAIL  clock slew did not fail on the 20 ps limit"; exit 1; fi
 
 	@# Clock pad input: 2 pF on the board side of one lane clock's pad
 	@EXTRA_SDC=tests/cases/scripts/pad_edge_load.sdc $(call flat_run,clock_skew,slow,func,$(SCRIPTS_SELFTEST)/pad_edge.log,$(SCRIPTS_VIEWS)); \

@@ -1,1 +1,1 @@
-set_max_transition 0.05 -clock_path [all_clocks]
+set_max_transition 0.02 -clock_path [all_clocks]

@@ -4,7 +4,7 @@
 CI_MUTANTS := mutants-quad
 CI_CHECKS := early-quad early-chip \
   check-floorplan-quad check-floorplan-chip check-floorplan-selftest \
-  equiv-quad equiv-chip coverage-quad coverage-chip
+  equiv-quad equiv-chip scan-noise-selftest formal coverage-quad coverage-chip
 
 .PHONY: ci
 ci: $(CI_MUTANTS) ci-flow

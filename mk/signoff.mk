@@ -5,13 +5,18 @@
 
 OWN_CHECKS := check-floorplan-quad check-floorplan-chip check-floorplan-selftest \
   xprop-quad xprop-chip xprop-selftest equiv-quad equiv-chip \
-  scan-flush clock-skew port-skew flat-timing tm2-spacing ir-sum scripts-selftest
+  scan-flush scan-noise scan-noise-selftest clock-skew port-skew flat-timing tm2-spacing ir-sum \
+  scripts-selftest skew-report-selftest formal
+
+# Eight jobs fit the chip's DRC decks in this machine's memory. A closing
+# run adds --record (make signoff SIGNOFF_FLAGS='-j 8 --record').
+SIGNOFF_FLAGS ?= -j 8
 
 .PHONY: signoff own-checks
 signoff: flow
 	@status=0; \
-	$(SIGNOFF) run signoff/quad.toml || status=1; \
-	$(SIGNOFF) run signoff/chip.toml || status=1; \
+	$(SIGNOFF) run signoff/quad.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/chip.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

@@ -84,6 +84,10 @@ set_input_delay -clock host_clk -max 30.0 [get_ports {rx_data[*] rx_frame}]
 # partition's segment to the next. Their hold checks stay.
 set_input_delay -clock core_clk 16.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk 16.0 [get_ports {scan_out[*]}]
+# The bench run test=scan_noise changes scan_in at random in every core
+# cycle with scan_en at 0, and every result must still match the model.
+# make scan-noise repeats it on the routed netlists, where the chains exist
+# and the last register of each segment feeds the next segment.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 set_false_path -setup -through [get_pins {u_quad*/scan_out[*]}] -to [get_clocks {core_clk tx_clk2x tx_clk_toggle}]

@@ -81,6 +81,30 @@ module evcat_chip_tb;
     forever #(HOST_PERIOD / 2) host_clk = ~host_clk;
   end
 
+  // Scan input noise
+  // In the functional mode scan_en holds every chain still, so the scan
+  // inputs may change at any time. The noise run gives them a new random
+  // value at each falling core_clk edge, from a stream of its own so that
+  // the traffic stays the same.
+  bit scan_noise;
+  logic [31:0] noise_state;
+  int scan_in_changes;
+
+  initial begin
+    noise_state = 32'h2545_F491;
+    scan_in_changes = 0;
+    wait (scan_noise);
+    forever begin
+      @(negedge core_clk);
+      noise_state ^= noise_state << 13;
+      noise_state ^= noise_state >> 17;
+      noise_state ^= noise_state << 5;
+      if (scan_in != noise_state[9:0])
+        scan_in_changes++;
+      scan_in = noise_state[9:0];
+    end
+  end
+
   // Bench state
   string test_name;
   int unsigned seed;
@@ -1324,6 +1348,56 @@ module evcat_chip_tb;
     check_counters();
   endtask
 
+  task automatic run_scan_noise();
+    int shift_cycles;
+
+    // Corners among random lines on every lane
+    for (int n = 0; n < 4; n++) begin
+      lane_time[n] = 2500 + 100 * n;
+      lane_time_advance(n, 0);
+      for (int round = 0; round < 4; round++) begin
+        lane_time_advance(n, 30);
+        lane_corner(n, 10 + 12 * round, 12 + 10 * n, round % 2, 2);
+        lane_random_traffic(n, 4);
+      end
+    end
+
+    // scan_en pulse of the self-test
+    // On a netlist with stitched chains every scan register then takes its
+    // neighbour's value, so the run must fail. Only the self-test sets it.
+    shift_cycles = 0;
+    if ($value$plusargs("scan_en_cycles=%d", shift_cycles) && shift_cycles > 0)
+      fork
+        begin
+          real rise_time;
+          #5000;
+          @(negedge core_clk);
+          scan_en = 1;
+          rise_time = $realtime;
+          repeat (shift_cycles) @(negedge core_clk);
+          scan_en = 0;
+          $display("%0t ns scan_en was high from %0t ns", $realtime, rise_time);
+        end
+      join_none
+
+    // Register writes and reads on the return lane meanwhile
+    for (int i = 0; i < 8; i++) begin
+      host_write(ADDR_SCRATCH + 16'(i), next_random());
+      check_register(ADDR_SCRATCH + 16'(i));
+    end
+    settle();
+    check_counters();
+
+    checks++;
+    $display("scan noise: %0d scan_in changes, %0d corners received", scan_in_changes, received_corners);
+    if (scan_in_changes < 1000)
+      fail($sformatf("scan_in changed only %0d times", scan_in_changes));
+    if (received_corners < 16)
+      fail($sformatf("only %0d corners received", received_corners));
+  endtask
+
+  `include "evcat_chip_more_tests.svh"
+
   // Watchdog
   initial begin
     real limit;
@@ -1375,6 +1449,7 @@ module evcat_chip_tb;
     #1;
     rst_n = 0;
 
+    scan_noise = (test_name == "scan_noise");
     if (test_name != "resets")
       chip_reset();
 
@@ -1385,6 +1460,10 @@ module evcat_chip_tb;
       "tracks": run_tracks();
       "queue": run_queue();
       "resets": run_resets();
+      "scan_noise": run_scan_noise();
+      "counters": run_counters();
+      "test_mode": run_test_mode();
+      "track_search": run_track_search();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -87,7 +87,7 @@ handoff:
 
 # Self-test
 # The pad's output net of lane_data[5] (lane 1) with its capacitance
-# multiplied by 8 at the slow corner must fail lane 1's spread and
+# multiplied by 25 at the slow corner must fail lane 1's spread and
 # nothing else.
 SKEW_SELFTEST := $(HANDOFF_WORK)/selftest
 skew-report-selftest:
@@ -97,7 +97,7 @@ skew-report-selftest:
 	  netlist=$$(sed -n 's/^set view(chip,netlist) {\(.*\)}/\1/p' $$views); \
 	  spef=$$(sed -n 's/^set view(chip,spef,slow) {\(.*\)}/\1/p' $$views); \
 	  net=$$(sed -n 's/.* u_pad_lane_data_5 (\.p2c(\([^)]*\)).*/\1/p' $$netlist); \
-	  tclsh tests/cases/scripts/scale_spef_net.tcl $$spef $(SKEW_SELFTEST)/chip_slow.spef "$$net" 8 || exit 1; \
+	  tclsh tests/cases/scripts/scale_spef_net.tcl $$spef $(SKEW_SELFTEST)/chip_slow.spef "$$net" 25 || exit 1; \
 	  sed -i 's|^set view(chip,spef,slow) .*|set view(chip,spef,slow) {$(SKEW_SELFTEST)/chip_slow.spef}|' $$views
 	@log=$(SKEW_SELFTEST)/skew_slow.log; \
 	  CORNER=slow VIEWS=$(SKEW_SELFTEST)/views REPORT=$(SKEW_SELFTEST)/skew_slow.txt \

@@ -249,7 +249,7 @@ at 1:3.7 and 65%; runs/ records the measured area and the resulting strip,
 core and die.
 
 The outline as derived by the floorplan scripts from the synthesized
-netlists of the sign-off runs R4 (partition) and R5 (chip):
+netlists of run R9 (partition and chip):
 
 - Partition: 593,312 um2 of cells counted as scan flops, over 0.65, plus
   430,243 um2 of macros, is 1,343,031 um2. At 1:3.7 that is 602.5 um high,
@@ -257,14 +257,23 @@ netlists of the sign-off runs R4 (partition) and R5 (chip):
   (1.353 mm2), and with a margin of two rows and 16 sites, a strip of
   2,253.12 x 619.92 um (1.397 mm2).
 - Chip core: four strips and five 30 um channels, 2,629.68 um, rounded
-  down to 695 rows: 2,627.10 um high. The top region holds 614,296 um2 of
-  top cells with scan at 64% plus the two SRAMs (146,756 um2), 421.2 um wide
-  over that height. With the strip and one channel the core is 2,704.80 um
+  down to 695 rows: 2,627.10 um high. The top region holds 615,541 um2 of
+  top cells with scan at 64% plus the two SRAMs (146,756 um2), 422.0 um wide
+  over that height. With the strip and one channel the core is 2,705.28 um
   wide (7.11 mm2).
 - Die: the core plus 360.32 um on each side (the pad ring 140 um inside
-  the die edge, 180 um pads, and 40.32 um for the core ring), 3,425.44 x
+  the die edge, 180 um pads, and 40.32 um for the core ring), 3,425.92 x
   3,347.74 um (11.47 mm2), against the plan's estimate of 6.8 mm2, since
-  both levels synthesized larger than planned.
+  both levels synthesized larger than planned. The outline at RTL freeze
+  was 3,425.44 um wide; the host FIFO change after it moved the top's
+  synthesized area by enough for one more site.
+
+The plan's cell counts were first estimates (25,000 a partition, 18,000 in
+the top, 118,000 in all) and now carry the synthesized counts with
+ENGINES = 2 (about 35,000, 32,600 and 172,600). In R9 a partition
+synthesizes to 34,993 cells and is placed with 40,658, and the top to
+32,745 and 39,012, so the chip holds 172,717 synthesized and 201,644 placed
+cells and 22 SRAMs.
 
 The west side sets a floor on the die height: 24 lane pads and one supply
 pad per lane fill 28 slots of 80 um, 2,240 um, plus two 180 um corners. The

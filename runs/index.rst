@@ -130,3 +130,25 @@ clocks. A dash means the stage was not reached.
      - 0
      - 678,736
      - :doc:`r8-chip-fill`
+   * - R9
+     - 5f55b2c
+     - quad
+     - sign-off from a clean checkout (make signoff): PASS
+     - +0.281
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 641,695
+     - :doc:`r9-closing-signoff`
+   * - R9
+     - 5f55b2c
+     - chip
+     - sign-off from a clean checkout (make signoff): PASS
+     - +0.233
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 672,914
+     - :doc:`r9-closing-signoff`

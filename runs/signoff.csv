@@ -1,18 +1,18 @@
 name,figure,value
 chip,bench_cycles_per_event,8
-chip,cell_area_um2,678736
-chip,core_area_um2,7.10578e+06
-chip,die_area_um2,1.14675e+07
+chip,cell_area_um2,672914
+chip,core_area_um2,7.10704e+06
+chip,die_area_um2,1.14691e+07
 chip,excepted_endpoints,374
 chip,exceptions,20
-chip,hold_slack_ns,0.11818
+chip,hold_slack_ns,0.034705
 chip,max_delays_ns,19.2
 chip,period_ns,6.4
-chip,power_mw,342.468
-chip,setup_slack_ns,0.111291
-chip,synth_cells,32585
-chip,timed_endpoints,34415
-chip,wire_length_um,2.45762e+06
+chip,power_mw,343.134
+chip,setup_slack_ns,0.23338
+chip,synth_cells,32745
+chip,timed_endpoints,34409
+chip,wire_length_um,2.36586e+06
 quad,bench_back_to_back_pairs,59
 quad,bench_corners,485
 quad,bench_cycles_per_event,8

@@ -152,3 +152,25 @@ clocks. A dash means the stage was not reached.
      - 0
      - 672,914
      - :doc:`r9-closing-signoff`
+   * - R10
+     - f12a712
+     - quad
+     - release run (--release) on R9's build: PASS
+     - +0.281
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 641,695
+     - :doc:`r10-release`
+   * - R10
+     - f12a712
+     - chip
+     - release run (--release) on R9's build: PASS
+     - +0.233
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 672,914
+     - :doc:`r10-release`

@@ -8,8 +8,14 @@ unchanged, so the build is R9's), with the records that R9 wrote:
 - ``signoff run signoff/quad.toml --release -j 6`` ended **SIGNOFF PASS**
   in 9.5 minutes: 30 checks passed, and the record check found every main
   figure within 2% of ``runs/signoff.csv``.
-- ``signoff run signoff/chip.toml --release -j 8`` was started at 06:09 and
-  had passed every check up to crossings when this record was written.
+- ``signoff run signoff/chip.toml --release -j 8 --out
+  build/signoff/chip.release`` ended **SIGNOFF PASS** in 68 minutes: 31
+  checks passed (DRC 4,024 s), with the partition's report of R9 for the
+  levels check.
+
+Every figure of both release reports equals R9's but the benches' wall
+time (``rtl_simulation_s``), so the README's targets, which are R9's, are
+the release's too.
 
 Excerpt of the partition's release run::
 
@@ -18,6 +24,20 @@ Excerpt of the partition's release run::
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       36 of 36 items passed, 0 s
     SIGNOFF PASS quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Excerpt of the chip's release run::
+
+    PASS  lvs          27 of 27 items passed, 2266 s
+    PASS  mutants      3 of 3 items passed, 2625 s
+    PASS  drc          3 of 3 items passed, 4024 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release run of the partition went to ``build/signoff/quad.release`` and
+the chip's to ``build/signoff/chip.release``, so that the hand-off and the
+project's own checks kept reading R9's runs of the same build.
 
 ``make handoff`` on the same build wrote ``build/handoff/`` in 38 seconds,
 with both levels' reports read as SIGNOFF PASS and every handed-off layout,

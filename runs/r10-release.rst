@@ -58,5 +58,8 @@ GDS and partition view the one that its run read. Its skew report
     PASS  lane_clk3 insertion fast     0.857 ns (limit 3.5)
     PASS  host_clk insertion fast      0.753 ns (limit 3.5)
 
-The manifest reads the working tree as dirty by one file, the record
-``runs/signoff.csv`` that R9 wrote and that is committed after it.
+That first hand-off's manifest read the working tree as dirty by one file,
+the record ``runs/signoff.csv`` that R9 wrote and that was committed after
+it. ``make handoff`` was run again on the same build at commit a4b3c65,
+whose tree holds that record, and its manifest reads the tree as clean,
+both levels as SIGNOFF PASS and every file as the one its run read.

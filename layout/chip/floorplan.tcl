@@ -58,6 +58,16 @@ set quad_height [microns [$quad_master getHeight]]
 set channel 30.0
 set utilization 0.64
 set core_height [expr {floor((4 * $quad_height + 5 * $channel) / $row_height) * $row_height}]
+
+# The west edge holds the four lanes' 28 pads in four groups of 570 um
+# with a filler gap between groups, 2,310 um of pad row. The pad row is the
+# core plus 40.32 um of core ring at each end, so that bounds the core's
+# height from below.
+set west_floor [expr {ceil((4 * 570.0 + 3 * 10.0 - 2 * 40.32) / $row_height) * $row_height}]
+if {$core_height < $west_floor} {
+    puts [format "chip: the west pads set the core height, %.2f um for a stack of %.2f um" $west_floor $core_height]
+    set core_height $west_floor
+}
 set top_width [expr {($cell_area / $utilization + $sram_area) / $core_height}]
 set core_width [expr {ceil(($quad_width + $channel + $top_width) / $site_width) * $site_width}]
 
@@ -137,33 +147,72 @@ set row_start [expr {$ring_offset + $pad_depth}]
 set row_end_x [expr {$die_width - $ring_offset - $pad_depth}]
 set row_end_y [expr {$die_height - $ring_offset - $pad_depth}]
 
-# Places pads in the given order along a row, as one group centred on a
-# point and kept between two bounds; returns where the group ends. The
-# kit's supply pads break its rules where they abut another pad, so a gap
-# for an I/O filler is left on each side of a supply pad within a group.
-# Pads stand on whole microns, the I/O rows' site.
+# Pads of one I/O row, in groups that each want to stand centred on a
+# point. The groups keep their order and are pushed apart, first upward and
+# then back from the row's end, so that none overlaps another. The kit's
+# supply pads break its rules where they abut another pad, so a supply pad
+# keeps a gap for an I/O filler to each neighbour. Pads stand on whole
+# microns, the I/O rows' site.
 set supply_gap 10.0
 set supply_masters {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
-proc place_pad_group {row names centre low high} {
+proc place_pad_row {row groups low high} {
     global pad_pitch supply_gap supply_masters
     set block [ord::get_db_block]
-    set offsets {}
-    set length 0.0
-    set previous 0
-    foreach name $names {
-        set supply [expr {[[[$block findInst $name] getMaster] getName] in $supply_masters}]
-        if {[llength $offsets] && ($supply || $previous)} {
-            set length [expr {$length + $supply_gap}]
+
+    # Offsets within each group
+    set layout {}
+    foreach group [lsort -real -index 0 $groups] {
+        lassign $group centre names
+        set offsets {}
+        set length 0.0
+        set previous 0
+        foreach name $names {
+            set supply [expr {[[[$block findInst $name] getMaster] getName] in $supply_masters}]
+            if {![llength $offsets]} {
+                set first $supply
+            } elseif {$supply || $previous} {
+                set length [expr {$length + $supply_gap}]
+            }
+            lappend offsets $length
+            set length [expr {$length + $pad_pitch}]
+            set previous $supply
         }
-        lappend offsets $length
-        set length [expr {$length + $pad_pitch}]
-        set previous $supply
+        lappend layout [list $centre $names $offsets $length $first $previous]
     }
-    set start [expr {floor(min(max($centre - $length / 2, ceil($low)), floor($high) - $length))}]
-    foreach name $names offset $offsets {
-        place_pad -row $row -location [expr {$start + $offset}] $name
+    set gaps [list 0.0]
+    for {set i 1} {$i < [llength $layout]} {incr i} {
+        set touching [expr {[lindex $layout $i-1 5] || [lindex $layout $i 4]}]
+        lappend gaps [expr {$touching ? $supply_gap : 0.0}]
     }
-    return [expr {$start + $length}]
+
+    # Upward, then back from the end
+    set starts {}
+    set end [expr {ceil($low)}]
+    foreach item $layout gap $gaps {
+        lassign $item centre names offsets length
+        set start [expr {max(floor($centre - $length / 2), ceil($end + $gap))}]
+        lappend starts $start
+        set end [expr {$start + $length}]
+    }
+    set limit [expr {floor($high)}]
+    for {set i [expr {[llength $layout] - 1}]} {$i >= 0} {incr i -1} {
+        set length [lindex $layout $i 3]
+        if {[lindex $starts $i] + $length > $limit} {
+            lset starts $i [expr {$limit - $length}]
+        }
+        set limit [expr {[lindex $starts $i] - [lindex $gaps $i]}]
+    }
+    if {[lindex $starts 0] < $low} {
+        error [format "%s: pads need %.0f um more than the row from %.0f to %.0f" \
+            $row [expr {$low - [lindex $starts 0]}] $low $high]
+    }
+
+    foreach item $layout start $starts {
+        lassign $item centre names offsets
+        foreach name $names offset $offsets {
+            place_pad -row $row -location [expr {$start + $offset}] $name
+        }
+    }
 }
 
 proc pad_names {pattern} {
@@ -175,41 +224,46 @@ proc pad_names {pattern} {
 
 # West: each lane's pads beside its partition, the clock among its data,
 # with one supply pad each, listed from north to south and placed upward.
+# Seven pads and a filler gap take 570 um, so where the strips stand closer
+# than that the groups are pushed apart by a few microns.
 set west_supplies [pad_names u_pad_west_*]
+set groups {}
 foreach y $partition_y lane {0 1 2 3} {
     set names [list u_pad_lane_data_[expr {4 * $lane}] u_pad_lane_data_[expr {4 * $lane + 1}] \
         u_pad_lane_clk_$lane u_pad_lane_data_[expr {4 * $lane + 2}] u_pad_lane_data_[expr {4 * $lane + 3}] \
         u_pad_lane_frame_$lane [lindex $west_supplies $lane]]
-    place_pad_group IO_WEST [lreverse $names] [expr {$y + $quad_height / 2}] $row_start $row_end_y
+    lappend groups [list [expr {$y + $quad_height / 2}] [lreverse $names]]
 }
+place_pad_row IO_WEST $groups $row_start $row_end_y
 
 # North: the control pads at the east end over the top region, the scan
 # inputs west of them over the scan pins of u_quad0, and the supplies in
-# the west half.
-set control [list u_pad_core_clk u_pad_rst_n u_pad_test_mode u_pad_scan_en]
-set control_start [expr {$row_end_x - [llength $control] * $pad_pitch}]
-place_pad_group IO_NORTH $control [expr {($top_left + $core_right) / 2}] $control_start $row_end_x
-set scan_pins_x [expr {$core_left + $quad_width - 130.0}]
-place_pad_group IO_NORTH [pad_names u_pad_scan_in_*] $scan_pins_x $row_start $control_start
-place_pad_group IO_NORTH [pad_names u_pad_north_*_0] [expr {$die_width / 4}] $row_start $row_end_x
-# Three more core supply pairs spread along the west part of the edge, so
-# that no part of the core ring lies far from a pad
+# the west half. Three more core supply pairs spread along the west part of
+# the edge, so that no part of the core ring lies far from a pad.
+set groups [list \
+    [list $row_end_x [list u_pad_core_clk u_pad_rst_n u_pad_test_mode u_pad_scan_en]] \
+    [list [expr {$core_left + $quad_width - 130.0}] [pad_names u_pad_scan_in_*]] \
+    [list [expr {$die_width / 4}] [pad_names u_pad_north_*_0]]]
 foreach pair {1 2 3} fraction {0.13 0.40 0.55} {
-    place_pad_group IO_NORTH [list u_pad_north_vdd_$pair u_pad_north_vss_$pair] \
-        [expr {$die_width * $fraction}] $row_start $row_end_x
+    lappend groups [list [expr {$die_width * $fraction}] [list u_pad_north_vdd_$pair u_pad_north_vss_$pair]]
 }
+place_pad_row IO_NORTH $groups $row_start $row_end_x
 
 # South: the scan outputs below the east end of u_quad3 and the top region,
 # the supplies in the west half.
-place_pad_group IO_SOUTH [pad_names u_pad_scan_out_*] $top_left $row_start $row_end_x
-place_pad_group IO_SOUTH [pad_names u_pad_south_*_0] [expr {$die_width / 4}] $row_start $row_end_x
+set groups [list \
+    [list $top_left [pad_names u_pad_scan_out_*]] \
+    [list [expr {$die_width / 4}] [pad_names u_pad_south_*_0]]]
 foreach pair {1 2 3} fraction {0.13 0.40 0.55} {
-    place_pad_group IO_SOUTH [list u_pad_south_vdd_$pair u_pad_south_vss_$pair] \
-        [expr {$die_width * $fraction}] $row_start $row_end_x
+    lappend groups [list [expr {$die_width * $fraction}] [list u_pad_south_vdd_$pair u_pad_south_vss_$pair]]
 }
+place_pad_row IO_SOUTH $groups $row_start $row_end_x
 
 # East: below the SRAMs, the return lane to the north and the host data to
-# the south, with tx_clk among its data, listed from north to south.
+# the south, with tx_clk among its data, listed from north to south, and
+# two more core supply pairs beside the SRAMs. Where the edge below the
+# SRAMs is too short for the host group, its northmost pads (the return
+# lane's) stand beside the record queue's SRAM and reach the logic over it.
 set east [concat [list u_pad_host_clk] [pad_names u_pad_rx_data_*] [list u_pad_rx_frame] \
     u_pad_east_vdd_0 u_pad_east_vss_0 \
     [pad_names u_pad_east_iovdd_*] \
@@ -217,10 +271,10 @@ set east [concat [list u_pad_host_clk] [pad_names u_pad_rx_data_*] [list u_pad_r
         u_pad_tx_data_4 u_pad_tx_data_5 u_pad_tx_data_6 u_pad_tx_data_7 u_pad_tx_frame] \
     [pad_names u_pad_east_iovss_*]]
 set sram_bottom [expr {$core_top - 784.48}]
-place_pad_group IO_EAST [lreverse $east] [expr {($row_start + $sram_bottom) / 2}] $row_start $sram_bottom
-# Two more core supply pairs beside the SRAMs, where no signal pad stands
-place_pad_group IO_EAST [list u_pad_east_vdd_1 u_pad_east_vss_1 u_pad_east_vdd_2 u_pad_east_vss_2] \
-    [expr {($sram_bottom + $row_end_y) / 2}] $sram_bottom $row_end_y
+set groups [list \
+    [list [expr {($row_start + $sram_bottom) / 2}] [lreverse $east]] \
+    [list [expr {($sram_bottom + $row_end_y) / 2}] [list u_pad_east_vdd_1 u_pad_east_vss_1 u_pad_east_vdd_2 u_pad_east_vss_2]]]
+place_pad_row IO_EAST $groups $row_start $row_end_y
 
 place_corners sg13g2_Corner
 set fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}

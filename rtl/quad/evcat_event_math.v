@@ -1,23 +1,20 @@
 // Corner test and plane fit of one event engine
 //
-// The first stage reduces every pixel that a test reads to a few bits: fresh
-// and in-quadrant flags for the 36 circle pixels, and the age, or 0 where the
-// pixel is clipped or stale, for the 24 pixels around the centre. The second
-// stage applies the arc rule to both circles and adds up the positive and the
-// negative plane terms, the third takes their difference and saturates it.
-// Every stage registers on every clock, so the result appears exactly six
-// cycles after start and is held in the outputs until the next one. The
-// event's time and thresholds are taken in the cycle before start (the engine
-// holds them from admission), so that their bounds are registered ahead.
+// The patch comes in already reduced: a fresh flag per circle pixel and an
+// age per 5 x 5 pixel, both 0 where the pixel is clipped or too old, and the
+// in-quadrant flags, all read in the cycle that start is high. The first
+// stage applies the arc rule to both circles and adds up the positive and
+// the negative plane terms, the second takes their difference and saturates
+// it. Every stage registers on every clock, so the result appears exactly
+// five cycles after start, with done high for one cycle, and is held until
+// the next one.
 module evcat_event_math (
     input  wire              clk,
     input  wire              rst_n,
     input  wire              start,
-    input  wire [81*15-1:0]  patch_time,
+    input  wire [80:0]       patch_fresh,
+    input  wire [81*14-1:0]  patch_age,
     input  wire [80:0]       patch_inside,
-    input  wire [14:0]       event_t,
-    input  wire [13:0]       age_limit,
-    input  wire [13:0]       fresh_window,
     output reg               done,
     output reg               corner,
     output reg signed [12:0] flow_x,
@@ -88,135 +85,39 @@ module evcat_event_math (
     endfunction
 
     // valid along the pipeline
-    reg [5:1] stage_valid;
+    reg [4:1] stage_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid <= 5'd0;
+            stage_valid <= 4'd0;
         end else begin
-            stage_valid <= {stage_valid[4:1], start};
+            stage_valid <= {stage_valid[3:1], start};
         end
     end
 
-    // stage 0, threshold bounds of the event
-    // The fresh bound belongs to the smaller of the fresh window and the age
-    // limit, so one test covers both.
-    wire [15:0] limit_bound;
-    wire [15:0] window_bound;
-    wire [15:0] fresh_bound;
-
-    assign limit_bound = {1'b0, event_t} - {2'b00, age_limit};
-    assign window_bound = {1'b0, event_t} - {2'b00, fresh_window};
-    assign fresh_bound = (fresh_window < age_limit) ? window_bound : limit_bound;
-
-    // stage 0, copies of the time and bound
-    // Each group of seven to ten pixels gets its own registered copy, because
-    // one copy for all 60 tests needs a buffer tree of over a nanosecond.
-    // Synthesis keeps every register as written, so the copies stay apart.
-    localparam CIRCLE_GROUPS = 4;
-    localparam PLANE_GROUPS = 3;
-
-    reg [14:0] circle_time [0:CIRCLE_GROUPS-1];
-    reg [15:0] circle_bound [0:CIRCLE_GROUPS-1];
-    reg [14:0] plane_time [0:PLANE_GROUPS-1];
-    reg [15:0] plane_bound [0:PLANE_GROUPS-1];
-    integer group;
-
-    always @(posedge clk) begin
-        for (group = 0; group < CIRCLE_GROUPS; group = group + 1) begin
-            circle_time[group] <= event_t;
-            circle_bound[group] <= fresh_bound;
-        end
-        for (group = 0; group < PLANE_GROUPS; group = group + 1) begin
-            plane_time[group] <= event_t;
-            plane_bound[group] <= limit_bound;
-        end
-    end
-
-    // stage 1, circle pixels
-    wire [15:0] fresh3_next;
-    wire [19:0] fresh4_next;
-    reg  [15:0] fresh3;
-    reg  [19:0] fresh4;
-    reg  [15:0] in_quadrant3;
-    reg  [19:0] in_quadrant4;
+    // circle pixels clockwise from the top
+    wire [15:0] fresh3;
+    wire [19:0] fresh4;
+    wire [15:0] in_quadrant3;
+    wire [19:0] in_quadrant4;
 
     genvar k;
     generate
         for (k = 0; k < 16; k = k + 1) begin : ring3
-            evcat_pixel_age u_age (
-                .event_t      (circle_time[k / 8]),
-                .pixel_t      (patch_time[15*circle3(k) +: 15]),
-                .in_quadrant  (patch_inside[circle3(k)]),
-                .bound        (circle_bound[k / 8]),
-                .below        (fresh3_next[k]),
-                .age          ()
-            );
-
-            always @(posedge clk) begin
-                in_quadrant3[k] <= patch_inside[circle3(k)];
-            end
+            assign fresh3[k] = patch_fresh[circle3(k)];
+            assign in_quadrant3[k] = patch_inside[circle3(k)];
         end
 
         for (k = 0; k < 20; k = k + 1) begin : ring4
-            evcat_pixel_age u_age (
-                .event_t      (circle_time[2 + k / 10]),
-                .pixel_t      (patch_time[15*circle4(k) +: 15]),
-                .in_quadrant  (patch_inside[circle4(k)]),
-                .bound        (circle_bound[2 + k / 10]),
-                .below        (fresh4_next[k]),
-                .age          ()
-            );
-
-            always @(posedge clk) begin
-                in_quadrant4[k] <= patch_inside[circle4(k)];
-            end
+            assign fresh4[k] = patch_fresh[circle4(k)];
+            assign in_quadrant4[k] = patch_inside[circle4(k)];
         end
     endgenerate
 
-    always @(posedge clk) begin
-        fresh3 <= fresh3_next;
-        fresh4 <= fresh4_next;
-    end
-
-    // stage 1, plane pixels at plane_age[14*(5*(dy+2) + dx+2)]
-    wire [25*14-1:0] plane_age_next;
-    reg  [25*14-1:0] plane_age;
-
-    genvar row;
-    genvar column;
-    generate
-        for (row = 0; row < 5; row = row + 1) begin : plane_row
-            for (column = 0; column < 5; column = column + 1) begin : plane_column
-                if (row == 2 && column == 2) begin : centre
-                    assign plane_age_next[14*12 +: 14] = 14'd0;
-                end else begin : around
-                    wire        usable;
-                    wire [13:0] age;
-
-                    evcat_pixel_age u_age (
-                        .event_t      (plane_time[(5*row+column) / 9]),
-                        .pixel_t      (patch_time[15*pixel(column-2, row-2) +: 15]),
-                        .in_quadrant  (patch_inside[pixel(column-2, row-2)]),
-                        .bound        (plane_bound[(5*row+column) / 9]),
-                        .below        (usable),
-                        .age          (age)
-                    );
-
-                    assign plane_age_next[14*(5*row+column) +: 14] = usable ? age : 14'd0;
-                end
-            end
-        end
-    endgenerate
-
-    always @(posedge clk) begin
-        plane_age <= plane_age_next;
-    end
-
-    // stage 2, arc rule
+    // stage 1, arc rule
     wire pass3;
     wire pass4;
-    reg  [5:2] corner_stage;
+    reg  [4:1] corner_stage;
 
     evcat_arc_test #(
         .SIZE       (16),
@@ -239,10 +140,10 @@ module evcat_event_math (
     );
 
     always @(posedge clk) begin
-        corner_stage <= {corner_stage[4:2], pass3 & pass4};
+        corner_stage <= {corner_stage[3:1], pass3 & pass4};
     end
 
-    // stages 2 to 5, plane sums by column (x) and by row (y)
+    // stages 1 to 4, plane sums by column (x) and by row (y)
     wire [5*14-1:0] column_plus_near;
     wire [5*14-1:0] column_plus_far;
     wire [5*14-1:0] column_minus_near;
@@ -257,14 +158,14 @@ module evcat_event_math (
     genvar line;
     generate
         for (line = 0; line < 5; line = line + 1) begin : plane_line
-            assign column_plus_near[14*line +: 14] = plane_age[14*(line*5+3) +: 14];
-            assign column_plus_far[14*line +: 14] = plane_age[14*(line*5+4) +: 14];
-            assign column_minus_near[14*line +: 14] = plane_age[14*(line*5+1) +: 14];
-            assign column_minus_far[14*line +: 14] = plane_age[14*(line*5) +: 14];
-            assign row_plus_near[14*line +: 14] = plane_age[14*(3*5+line) +: 14];
-            assign row_plus_far[14*line +: 14] = plane_age[14*(4*5+line) +: 14];
-            assign row_minus_near[14*line +: 14] = plane_age[14*(1*5+line) +: 14];
-            assign row_minus_far[14*line +: 14] = plane_age[14*line +: 14];
+            assign column_plus_near[14*line +: 14] = patch_age[14*pixel(1, line-2) +: 14];
+            assign column_plus_far[14*line +: 14] = patch_age[14*pixel(2, line-2) +: 14];
+            assign column_minus_near[14*line +: 14] = patch_age[14*pixel(-1, line-2) +: 14];
+            assign column_minus_far[14*line +: 14] = patch_age[14*pixel(-2, line-2) +: 14];
+            assign row_plus_near[14*line +: 14] = patch_age[14*pixel(line-2, 1) +: 14];
+            assign row_plus_far[14*line +: 14] = patch_age[14*pixel(line-2, 2) +: 14];
+            assign row_minus_near[14*line +: 14] = patch_age[14*pixel(line-2, -1) +: 14];
+            assign row_minus_far[14*line +: 14] = patch_age[14*pixel(line-2, -2) +: 14];
         end
     endgenerate
 
@@ -286,7 +187,7 @@ module evcat_event_math (
         .flow        (plane_y)
     );
 
-    // stage 6, results held until the next event
+    // stage 5, results held until the next event
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done <= 1'b0;
@@ -294,9 +195,9 @@ module evcat_event_math (
             flow_x <= 13'sd0;
             flow_y <= 13'sd0;
         end else begin
-            done <= stage_valid[5];
-            if (stage_valid[5]) begin
-                corner <= corner_stage[5];
+            done <= stage_valid[4];
+            if (stage_valid[4]) begin
+                corner <= corner_stage[4];
                 flow_x <= plane_x;
                 flow_y <= plane_y;
             end

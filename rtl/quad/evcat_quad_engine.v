@@ -1,9 +1,10 @@
 // Event engine: one event from admission to its result, on its own gated clock
 //
 // The engine counts the cycles of its event from admission (phase 1 in the
-// cycle after). Its patch registers fill in phases 3 to 9, the corner test
-// and plane fit start in phase 10 and finish in phase 16, when the result and
-// the write-back request leave. The clock runs only while an event is held.
+// cycle after). Its patch registers take the reduced pixels from the
+// registered class bus in phases 4 to 10, and the corner test and plane fit
+// start in phase 11 and finish in phase 16, when the result and the
+// write-back request leave. The clock runs only while an event is held.
 module evcat_quad_engine (
     input  wire               clk,
     input  wire               rst_n,
@@ -78,25 +79,11 @@ module evcat_quad_engine (
         end
     end
 
-    // patch
-    wire [81*15-1:0] patch_time;
-    wire [80:0]      patch_inside;
-    wire [8:0]       column_inside;
-    wire [8:0]       row_inside;
-
-    evcat_quad_patch u_patch (
-        .clk          (engine_clk),
-        .phase        (phase),
-        .column_phase (event_x[1:0]),
-        .class_stamp  (class_stamp),
-        .forward      (forward),
-        .forward_dx   (forward_dx),
-        .forward_dy   (forward_dy),
-        .forward_stamp(forward_stamp),
-        .patch_time   (patch_time)
-    );
-
     // quadrant clipping
+    wire [80:0] patch_inside;
+    wire [8:0]  column_inside;
+    wire [8:0]  row_inside;
+
     genvar i;
     generate
         for (i = 0; i < 9; i = i + 1) begin : g_inside
@@ -112,18 +99,37 @@ module evcat_quad_engine (
         end
     endgenerate
 
+    // patch
+    wire [80:0]      patch_fresh;
+    wire [81*14-1:0] patch_age;
+
+    evcat_quad_patch u_patch (
+        .clk          (engine_clk),
+        .phase        (phase),
+        .column_phase (event_x[1:0]),
+        .event_t      (event_t),
+        .age_limit    (age_limit),
+        .fresh_window (fresh_window),
+        .patch_inside (patch_inside),
+        .class_stamp  (class_stamp),
+        .forward      (forward),
+        .forward_dx   (forward_dx),
+        .forward_dy   (forward_dy),
+        .forward_stamp(forward_stamp),
+        .patch_fresh  (patch_fresh),
+        .patch_age    (patch_age)
+    );
+
     // corner test and plane fit
     wire done;
 
     evcat_event_math u_math (
         .clk         (engine_clk),
         .rst_n       (rst_n),
-        .start       (phase == 5'd10),
-        .patch_time  (patch_time),
+        .start       (phase == 5'd11),
+        .patch_fresh (patch_fresh),
+        .patch_age   (patch_age),
         .patch_inside(patch_inside),
-        .event_t     (event_t),
-        .age_limit   (age_limit),
-        .fresh_window(fresh_window),
         .done        (done),
         .corner      (result_corner),
         .flow_x      (result_flow_x),

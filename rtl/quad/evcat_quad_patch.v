@@ -1,35 +1,53 @@
-// Patch registers of one engine
+// Patch registers of one engine, holding each pixel as the tests read it
 //
-// Only the 57 pixels that the circles and the 5 x 5 use are kept, 15-bit
-// timestamps without polarity. The class bus arrives with its lanes turned
-// so that pixel dx always sits in lane dx mod 4. Its word is then one of two,
-// picked by the column phase x mod 4, and the pixel loads in the cycle that
-// word arrives. A word that was not read arrives as zero. In cycle 9 the
-// hazard forward overwrites the one pixel of the previous event.
+// The registered class bus arrives with its lanes turned so that pixel dx
+// always sits in lane dx mod 4, and one reduction unit per lane turns each
+// timestamp into a fresh flag and an age against this event's bounds. A
+// circle pixel keeps the flag, a 5 x 5 pixel the age, and a pixel on both
+// keeps both, loaded in phases 4 to 10 from one of two words picked by the
+// column phase x mod 4. In phase 10 the hazard forward overwrites the one
+// pixel of the previous event through a reduction unit of its own.
 module evcat_quad_patch (
     input  wire             clk,
     input  wire [4:0]       phase,
     input  wire [1:0]       column_phase,
+    input  wire [14:0]      event_t,
+    input  wire [13:0]      age_limit,
+    input  wire [13:0]      fresh_window,
+    input  wire [80:0]      patch_inside,
     input  wire [4*60-1:0]  class_stamp,
     input  wire             forward,
     input  wire [3:0]       forward_dx,
     input  wire [3:0]       forward_dy,
     input  wire [14:0]      forward_stamp,
-    output wire [81*15-1:0] patch_time
+    output wire [80:0]      patch_fresh,
+    output wire [81*14-1:0] patch_age
 );
 
-    // widest |dx| that a test uses in row dy
-    function integer extent;
+    // offset on the radius 3 or radius 4 circle
+    function on_circle;
+        input integer dx;
+        input integer dy;
+        integer near;
+        integer far;
+        begin
+            near = (dx < 0) ? -dx : dx;
+            far = (dy < 0) ? -dy : dy;
+            if (near > far) begin
+                near = far;
+                far = (dx < 0) ? -dx : dx;
+            end
+            on_circle = (far == 3 && near <= 1) || (far == 2 && near == 2)
+                     || (far == 4 && near <= 1) || (far == 3 && near == 2);
+        end
+    endfunction
+
+    // offset in the 5 x 5 of the plane fit, centre left out
+    function in_plane;
+        input integer dx;
         input integer dy;
         begin
-            if (dy < -3 || dy > 3)
-                extent = 1;
-            else if (dy < -2 || dy > 2)
-                extent = 2;
-            else if (dy < -1 || dy > 1)
-                extent = 3;
-            else
-                extent = 4;
+            in_plane = (dx >= -2 && dx <= 2 && dy >= -2 && dy <= 2 && (dx != 0 || dy != 0));
         end
     endfunction
 
@@ -50,7 +68,8 @@ module evcat_quad_patch (
         end
     endfunction
 
-    // Class and load cycle of word dw in row dy
+    // Class and load cycle of word dw in row dy: registered at the bank pins
+    // two cycles after the read, on the class bus one cycle later
     function [6:0] source;
         input integer dy;
         input integer dw;
@@ -58,11 +77,63 @@ module evcat_quad_patch (
         integer cycle;
         begin
             k = (dy + dw) & 3;
-            cycle = read_cycle(dy, dw) + 2;
+            cycle = read_cycle(dy, dw) + 3;
             source = {k[1:0], cycle[4:0]};
         end
     endfunction
 
+    // event bounds
+    // The fresh bound belongs to the smaller of the fresh window and the age
+    // limit, so one test covers both. The inputs hold from admission and the
+    // bounds are first read in phase 4.
+    wire [15:0] limit_bound_next;
+    wire [15:0] window_bound_next;
+    reg  [14:0] event_time;
+    reg  [15:0] fresh_bound;
+    reg  [15:0] limit_bound;
+
+    assign limit_bound_next = {1'b0, event_t} - {2'b00, age_limit};
+    assign window_bound_next = {1'b0, event_t} - {2'b00, fresh_window};
+
+    always @(posedge clk) begin
+        event_time <= event_t;
+        fresh_bound <= (fresh_window < age_limit) ? window_bound_next : limit_bound_next;
+        limit_bound <= limit_bound_next;
+    end
+
+    // reduction units, one per bus lane
+    wire [15:0]    lane_fresh;
+    wire [16*14-1:0] lane_age;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
+            evcat_pixel_age u_reduce (
+                .event_t    (event_time),
+                .fresh_bound(fresh_bound),
+                .limit_bound(limit_bound),
+                .pixel_t    (class_stamp[15*lane +: 15]),
+                .fresh      (lane_fresh[lane]),
+                .age        (lane_age[14*lane +: 14])
+            );
+        end
+    endgenerate
+
+    // forwarded pixel
+    // The previous event lies in this quadrant, so its pixel is never clipped.
+    wire        forward_fresh;
+    wire [13:0] forward_age;
+
+    evcat_pixel_age u_forward (
+        .event_t    (event_time),
+        .fresh_bound(fresh_bound),
+        .limit_bound(limit_bound),
+        .pixel_t    (forward_stamp),
+        .fresh      (forward_fresh),
+        .age        (forward_age)
+    );
+
+    // pixels
     genvar row;
     genvar column;
     generate
@@ -71,8 +142,10 @@ module evcat_quad_patch (
                 localparam integer DX = column - 4;
                 localparam integer DY = row - 4;
                 localparam integer INDEX = 9 * row + column;
+                localparam CIRCLE = on_circle(DX, DY);
+                localparam PLANE = in_plane(DX, DY);
 
-                if (DX >= -extent(DY) && DX <= extent(DY)) begin : g_pixel
+                if (CIRCLE || PLANE) begin : g_pixel
                     // The word left of x holds dx at low phases, the next
                     // word from phase 4 - (dx mod 4) on.
                     localparam integer LANE = (DX + 4) % 4;
@@ -80,31 +153,55 @@ module evcat_quad_patch (
                     localparam [6:0] LOW = source(DY, WORD);
                     localparam [6:0] HIGH = source(DY, WORD + 1);
                     localparam [2:0] FIRST_HIGH = 4 - LANE;
+                    localparam integer LOW_LANE = 4 * LOW[6:5] + LANE;
+                    localparam integer HIGH_LANE = 4 * HIGH[6:5] + LANE;
                     localparam [3:0] OFFSET_X = DX;
                     localparam [3:0] OFFSET_Y = DY;
 
-                    reg  [14:0] pixel;
-                    wire        high;
-                    wire [14:0] arriving;
-                    wire        load;
-                    wire        hit;
+                    wire high;
+                    wire load;
+                    wire hit;
+                    wire in_quadrant;
 
                     assign high = ({1'b0, column_phase} >= FIRST_HIGH);
-                    assign arriving = high ? class_stamp[60*HIGH[6:5] + 15*LANE +: 15] : class_stamp[60*LOW[6:5] + 15*LANE +: 15];
                     assign load = high ? (phase == HIGH[4:0]) : (phase == LOW[4:0]);
+                    assign hit = forward & (phase == 5'd10) & (forward_dx == OFFSET_X) & (forward_dy == OFFSET_Y);
+                    assign in_quadrant = patch_inside[INDEX];
 
-                    assign hit = forward & (phase == 5'd9) & (forward_dx == OFFSET_X) & (forward_dy == OFFSET_Y);
+                    // A clipped word arrives as zero, which would reduce to
+                    // a valid age, so the pixel's own position clears it.
+                    if (CIRCLE) begin : g_fresh
+                        reg fresh;
 
-                    always @(posedge clk) begin
-                        if (hit)
-                            pixel <= forward_stamp;
-                        else if (load)
-                            pixel <= arriving;
+                        always @(posedge clk) begin
+                            if (hit)
+                                fresh <= forward_fresh;
+                            else if (load)
+                                fresh <= in_quadrant & (high ? lane_fresh[HIGH_LANE] : lane_fresh[LOW_LANE]);
+                        end
+
+                        assign patch_fresh[INDEX] = fresh;
+                    end else begin : g_no_fresh
+                        assign patch_fresh[INDEX] = 1'b0;
                     end
 
-                    assign patch_time[15*INDEX +: 15] = pixel;
+                    if (PLANE) begin : g_age
+                        reg [13:0] age;
+
+                        always @(posedge clk) begin
+                            if (hit)
+                                age <= forward_age;
+                            else if (load)
+                                age <= {14{in_quadrant}} & (high ? lane_age[14*HIGH_LANE +: 14] : lane_age[14*LOW_LANE +: 14]);
+                        end
+
+                        assign patch_age[14*INDEX +: 14] = age;
+                    end else begin : g_no_age
+                        assign patch_age[14*INDEX +: 14] = 14'd0;
+                    end
                 end else begin : g_unused
-                    assign patch_time[15*INDEX +: 15] = 15'd0;
+                    assign patch_fresh[INDEX] = 1'b0;
+                    assign patch_age[14*INDEX +: 14] = 14'd0;
                 end
             end
         end

@@ -61,7 +61,7 @@ module evcat_quad_scheduler #(
     input  wire [3:0]             bank_data_valid,
     input  wire [3:0]             bank_data_event,
 
-    // read data by class, timestamps only
+    // read data by class, timestamps only, registered
     output wire [4*60-1:0]        class_stamp
 );
 
@@ -433,7 +433,10 @@ module evcat_quad_scheduler #(
 
     // Read data by class, aligned at the bank pins: class k comes from bank
     // (b0 + k) mod 4, and its lanes are turned by the column phase so that
-    // lane j holds the pixel with dx mod 4 = j.
+    // lane j holds the pixel with dx mod 4 = j. The bus is registered once
+    // more here, shared by every engine, and the engines reduce its stamps
+    // only behind that register, since the select from the bank pins takes
+    // most of the cycle.
     reg [1:0] data_bank_access;
     reg [1:0] data_bank_out;
     reg [1:0] data_bank;
@@ -456,11 +459,17 @@ module evcat_quad_scheduler #(
             wire [63:0]  word;
             wire [119:0] stamps;
             wire [119:0] turned;
+            reg  [59:0]  class_register;
             assign bank = data_bank + g;
             assign word = bank_data[64*bank +: 64] & {64{bank_data_event[bank]}};
             assign stamps = {2{word[63:49], word[47:33], word[31:17], word[15:1]}};
             assign turned = stamps >> (15 * data_phase);
-            assign class_stamp[60*g +: 60] = turned[59:0];
+
+            always @(posedge clk) begin
+                class_register <= turned[59:0];
+            end
+
+            assign class_stamp[60*g +: 60] = class_register;
         end
     endgenerate
 
@@ -482,7 +491,7 @@ module evcat_quad_scheduler #(
         else $error("patch read outside cycles 1 to 7");
 
     assert property (@(posedge clk) disable iff (!rst_n) (|bank_data_event) |-> (|engine_loading))
-        else $error("patch data outside cycles 3 to 9");
+        else $error("read data outside cycles 3 to 9");
 
     assert property (@(posedge clk) disable iff (!rst_n) writeback_go |=> ((frame == 3'd0) && (|engine_last)))
         else $error("write-back outside cycle 16");

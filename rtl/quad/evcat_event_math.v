@@ -1,13 +1,12 @@
 // Corner test and plane fit of one event engine
 //
-// The patch comes in already reduced: a fresh flag per circle pixel and an
-// age per 5 x 5 pixel, both 0 where the pixel is clipped or too old, and the
-// in-quadrant flags, all read in the cycle that start is high. The first
-// stage applies the arc rule to both circles and adds up the positive and
-// the negative plane terms, the second takes their difference and saturates
-// it. Every stage registers on every clock, so the result appears exactly
-// five cycles after start, with done high for one cycle, and is held until
-// the next one.
+// The patch arrives reduced and indexed by 9 * (dy + 4) + dx + 4: a fresh
+// flag on both circles and a 14-bit age on the 5 x 5 less its centre, each
+// already 0 where the pixel is clipped or stale, and the in-quadrant flags
+// for the arc rule, all read in the cycle that start is high. The first stage
+// applies the arc rule and adds up the positive and the negative plane terms,
+// the second takes their difference and saturates it. done is high exactly
+// five cycles after start, and the results are held until the next one.
 module evcat_event_math (
     input  wire              clk,
     input  wire              rst_n,

@@ -85,33 +85,42 @@ module evcat_quad_patch (
     // event bounds
     // The fresh bound belongs to the smaller of the fresh window and the age
     // limit, so one test covers both. The inputs hold from admission and the
-    // bounds are first read in phase 4.
+    // bounds are first read in phase 4. Each half of the reduction units has
+    // its own copy, because one copy for all of them needs a buffer tree of
+    // over half a nanosecond ahead of their carry chains.
+    localparam COPIES = 2;
+
     wire [15:0] limit_bound_next;
     wire [15:0] window_bound_next;
-    reg  [14:0] event_time;
-    reg  [15:0] fresh_bound;
-    reg  [15:0] limit_bound;
+    wire [15:0] fresh_bound_next;
+    reg  [14:0] event_time [0:COPIES-1];
+    reg  [15:0] fresh_bound [0:COPIES-1];
+    reg  [15:0] limit_bound [0:COPIES-1];
+    integer copy;
 
     assign limit_bound_next = {1'b0, event_t} - {2'b00, age_limit};
     assign window_bound_next = {1'b0, event_t} - {2'b00, fresh_window};
+    assign fresh_bound_next = (fresh_window < age_limit) ? window_bound_next : limit_bound_next;
 
     always @(posedge clk) begin
-        event_time <= event_t;
-        fresh_bound <= (fresh_window < age_limit) ? window_bound_next : limit_bound_next;
-        limit_bound <= limit_bound_next;
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin
+            event_time[copy] <= event_t;
+            fresh_bound[copy] <= fresh_bound_next;
+            limit_bound[copy] <= limit_bound_next;
+        end
     end
 
     // reduction units, one per bus lane
-    wire [15:0]    lane_fresh;
+    wire [15:0]      lane_fresh;
     wire [16*14-1:0] lane_age;
 
     genvar lane;
     generate
         for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
             evcat_pixel_age u_reduce (
-                .event_t    (event_time),
-                .fresh_bound(fresh_bound),
-                .limit_bound(limit_bound),
+                .event_t    (event_time[lane * COPIES / 16]),
+                .fresh_bound(fresh_bound[lane * COPIES / 16]),
+                .limit_bound(limit_bound[lane * COPIES / 16]),
                 .pixel_t    (class_stamp[15*lane +: 15]),
                 .fresh      (lane_fresh[lane]),
                 .age        (lane_age[14*lane +: 14])
@@ -125,9 +134,9 @@ module evcat_quad_patch (
     wire [13:0] forward_age;
 
     evcat_pixel_age u_forward (
-        .event_t    (event_time),
-        .fresh_bound(fresh_bound),
-        .limit_bound(limit_bound),
+        .event_t    (event_time[0]),
+        .fresh_bound(fresh_bound[0]),
+        .limit_bound(limit_bound[0]),
         .pixel_t    (forward_stamp),
         .fresh      (forward_fresh),
         .age        (forward_age)
@@ -158,15 +167,21 @@ module evcat_quad_patch (
                     localparam [3:0] OFFSET_X = DX;
                     localparam [3:0] OFFSET_Y = DY;
 
+                    // One-hot selects, all known early in the cycle, so
+                    // that a reduced value passes one AND-OR to the register.
                     wire high;
-                    wire load;
-                    wire hit;
                     wire in_quadrant;
+                    wire hit;
+                    wire take_high;
+                    wire take_low;
+                    wire keep;
 
                     assign high = ({1'b0, column_phase} >= FIRST_HIGH);
-                    assign load = high ? (phase == HIGH[4:0]) : (phase == LOW[4:0]);
-                    assign hit = forward & (phase == 5'd10) & (forward_dx == OFFSET_X) & (forward_dy == OFFSET_Y);
                     assign in_quadrant = patch_inside[INDEX];
+                    assign hit = forward & (phase == 5'd10) & (forward_dx == OFFSET_X) & (forward_dy == OFFSET_Y);
+                    assign take_high = ~hit & high & (phase == HIGH[4:0]);
+                    assign take_low = ~hit & ~high & (phase == LOW[4:0]);
+                    assign keep = ~hit & ~take_high & ~take_low;
 
                     // A clipped word arrives as zero, which would reduce to
                     // a valid age, so the pixel's own position clears it.
@@ -174,10 +189,10 @@ module evcat_quad_patch (
                         reg fresh;
 
                         always @(posedge clk) begin
-                            if (hit)
-                                fresh <= forward_fresh;
-                            else if (load)
-                                fresh <= in_quadrant & (high ? lane_fresh[HIGH_LANE] : lane_fresh[LOW_LANE]);
+                            fresh <= (hit & forward_fresh)
+                                   | (take_high & in_quadrant & lane_fresh[HIGH_LANE])
+                                   | (take_low & in_quadrant & lane_fresh[LOW_LANE])
+                                   | (keep & fresh);
                         end
 
                         assign patch_fresh[INDEX] = fresh;
@@ -189,10 +204,10 @@ module evcat_quad_patch (
                         reg [13:0] age;
 
                         always @(posedge clk) begin
-                            if (hit)
-                                age <= forward_age;
-                            else if (load)
-                                age <= {14{in_quadrant}} & (high ? lane_age[14*HIGH_LANE +: 14] : lane_age[14*LOW_LANE +: 14]);
+                            age <= ({14{hit}} & forward_age)
+                                 | ({14{take_high & in_quadrant}} & lane_age[14*HIGH_LANE +: 14])
+                                 | ({14{take_low & in_quadrant}} & lane_age[14*LOW_LANE +: 14])
+                                 | ({14{keep}} & age);
                         end
 
                         assign patch_age[14*INDEX +: 14] = age;

@@ -1,5 +1,86 @@
-// Unit testbench of the event engine arithmetic against a behavioural model
+// Unit testbench of the reduction units and the event engine arithmetic against a behavioural model
 `timescale 1ns / 1ps
+
+// Reduction units and arithmetic joined as in an engine: every pixel is
+// reduced against the event's bounds, cleared where it is clipped, and
+// registered ahead of the arithmetic's start.
+module evcat_event_math_reduced (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire               start,
+    input  wire [81*15-1:0]   patch_time,
+    input  wire [80:0]        patch_inside,
+    input  wire [14:0]        event_t,
+    input  wire [13:0]        age_limit,
+    input  wire [13:0]        fresh_window,
+    output wire               done,
+    output wire               corner,
+    output wire signed [12:0] flow_x,
+    output wire signed [12:0] flow_y
+);
+
+    // event bounds
+    // A pixel is fresh below the smaller of the fresh window and the age
+    // limit, so the fresh bound takes that one.
+    logic [14:0] event_time;
+    logic [15:0] fresh_bound;
+    logic [15:0] limit_bound;
+
+    always @(posedge clk) begin
+        event_time <= event_t;
+        limit_bound <= {1'b0, event_t} - {2'b00, age_limit};
+        fresh_bound <= {1'b0, event_t} - {2'b00, (fresh_window < age_limit) ? fresh_window : age_limit};
+    end
+
+    // one reduction unit per pixel
+    wire [80:0]        pixel_fresh;
+    wire [81*14-1:0]   pixel_age;
+    logic [80:0]       reduced_fresh;
+    logic [81*14-1:0]  reduced_age;
+    logic [80:0]       reduced_inside;
+    logic              reduced_start;
+
+    genvar i;
+    generate
+        for (i = 0; i < 81; i = i + 1) begin : g_pixel
+            evcat_pixel_age u_reduce (
+                .event_t    (event_time),
+                .fresh_bound(fresh_bound),
+                .limit_bound(limit_bound),
+                .pixel_t    (patch_time[15*i +: 15]),
+                .fresh      (pixel_fresh[i]),
+                .age        (pixel_age[14*i +: 14])
+            );
+
+            always @(posedge clk) begin
+                reduced_fresh[i] <= patch_inside[i] & pixel_fresh[i];
+                reduced_age[14*i +: 14] <= patch_inside[i] ? pixel_age[14*i +: 14] : 14'd0;
+                reduced_inside[i] <= patch_inside[i];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reduced_start <= 1'b0;
+        else
+            reduced_start <= start;
+    end
+
+    evcat_event_math u_math (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .start       (reduced_start),
+        .patch_fresh (reduced_fresh),
+        .patch_age   (reduced_age),
+        .patch_inside(reduced_inside),
+        .done        (done),
+        .corner      (corner),
+        .flow_x      (flow_x),
+        .flow_y      (flow_y)
+    );
+
+endmodule
 
 module evcat_event_math_tb;
 
@@ -25,9 +106,9 @@ module evcat_event_math_tb;
         $fatal(1, "watchdog");
     end
 
-    // The arithmetic takes the event's time and thresholds a cycle before
-    // start, as the engine holds them from admission, so the start and the
-    // patch reach it through one register here.
+    // The reduction takes the event's time and thresholds a cycle before
+    // the patch, as the engine holds them from admission, so the start and
+    // the patch reach it through one register here.
     logic              dut_start = 1'b0;
     logic [81*15-1:0]  dut_patch_time = '0;
     logic [80:0]       dut_patch_inside = '0;
@@ -38,7 +119,7 @@ module evcat_event_math_tb;
         dut_patch_inside <= patch_inside;
     end
 
-    evcat_event_math dut (
+    evcat_event_math_reduced dut (
         .clk          (clk),
         .rst_n        (rst_n),
         .start        (dut_start),

@@ -81,9 +81,9 @@ puts "protected cells: [llength $protected]"
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
 if {[dict get $settings stages] ne ""} {
-    synthesize -stages [dict get $settings stages]
+    synthesize -effort high -stages [dict get $settings stages]
 } else {
-    synthesize
+    synthesize -effort high
 }
 
 report_results

@@ -43,11 +43,23 @@ set utilization 0.65
 set aspect 3.7
 set row_height 3.78
 set site_width 0.48
-set core_area [expr {$cell_area / $utilization + $macro_area}]
+
+# The rows cut around the macros hold no cells either: 16 um beside each
+# macro, 10 um above and below it, and the gap between the bank columns.
+# The turned FIFO has its halo all round, the banks on their inner side.
+set fifo_master [[lindex $fifo 0] getMaster]
+set bank_master [[lindex $banks 0] getMaster]
+set fifo_long [expr {[$fifo_master getWidth] / double($units)}]
+set fifo_short [expr {[$fifo_master getHeight] / double($units)}]
+set bank_long [expr {[$bank_master getWidth] / double($units)}]
+set bank_short [expr {[$bank_master getHeight] / double($units)}]
+set keep_out [expr {($fifo_short + 32.0) * ($fifo_long + 20.0) - $fifo_short * $fifo_long \
+    + 2 * (2 * 16.0 + 31.04) * $bank_short + 4 * $bank_long * 10.0}]
+set core_area [expr {$cell_area / $utilization + $macro_area + $keep_out}]
 set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
-puts [format "strip: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "strip: cells %.0f um2 with scan, macros %.0f um2, keep-out %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $keep_out $core_width $core_height]
 
 # Die and rows
 # Two rows and 16 sites of margin keep the rows and tracks on one grid.

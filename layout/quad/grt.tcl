@@ -21,10 +21,14 @@ global_connect
 
 # Routing resources
 # Metal2 and Metal3 carry most pin access, and keeping them sparse at this
-# stage roughly halves the detailed route.
+# stage roughly halves the detailed route. The band between the banks is
+# about 240 um high, and the bank data, the class bus and the patch loads
+# cross it east to west on Metal3 and Metal5. Half of Metal3 left it over
+# its adjusted capacity with free tracks beside, and the router's detours
+# then cost the bank data up to 1.3 ns, so Metal3 keeps 70% here.
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 global_route -congestion_report_file $build/reports/5_grt_congestion.rpt

@@ -14,6 +14,37 @@ foreach port {scan_en test_mode} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Scrubbers beside their banks
+# Each scrubber reads its bank's data into a stale test and a pointer
+# update of about 5 ns. Left free, the placer drew all four to the
+# scheduler at the west end, 900 um from the east banks' data registers.
+# A fence for its registers at the middle of its bank's inner edge keeps
+# that path local.
+set units [$block getDbUnitsPerMicron]
+for {set k 0} {$k < 4} {incr k} {
+    set bank [[$block findInst "u_surface.g_bank\\\[$k\\\].u_bank.u_sram.u_macro"] getBBox]
+    set middle [expr {([$bank xMin] + [$bank xMax]) / 2}]
+    if {$k < 2} {
+        set top [expr {[$bank yMin] - 12 * $units}]
+        set bottom [expr {$top - 40 * $units}]
+    } else {
+        set bottom [expr {[$bank yMax] + 12 * $units}]
+        set top [expr {$bottom + 40 * $units}]
+    }
+    set region [odb::dbRegion_create $block scrubber_$k]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {$middle - 30 * $units}] $bottom [expr {$middle + 30 * $units}] $top
+    set group [odb::dbGroup_create $region scrubber_$k]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[regexp "^u_surface\\.u_scheduler\\.g_scrub\\\\?\\\[$k\\\\?\\\]\\.u_scrubber\\." [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "scrubber $k: $count registers fenced"
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density 0.72
 

@@ -5,7 +5,7 @@ MODEL_OUT := build/model
 MODEL_NAMES := surface packets
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
-MODEL_FAULTS_surface := 1 2 3 4 5 6 7
+MODEL_FAULTS_surface := 1 2 3 4 5 6 7 8 9 10
 MODEL_FAULTS_packets := 1 2 3 4 5
 
 .PHONY: model model-faults

@@ -5,7 +5,9 @@ const
   --   1 hazard forward off, 2 write-back not marked in the cycle after the scrubber read,
   --   3 scrubber write not masked, 4 unused words read,
   --   5 scrubber judges age against a time ahead of the last admitted event,
-  --   6 admission before the surface is ready, 7 initialization without a pipeline drain
+  --   6 admission before the surface is ready, 7 initialization without a pipeline drain,
+  --   8 cycle-10 load wins over the forward, 9 forward left in cycle 9,
+  --   10 window entry retired one cycle after its write-back
   FAULT: 0;
 
   BANKS: 4;
@@ -18,9 +20,12 @@ const
   FLIGHT: 3;
 
   WRITE_BACK: 16;
-  FORWARD: 9;
-  RETIRE: 17;
+  LOAD_DELAY: 3;
+  FORWARD: 10;
+  COMPUTE: 11;
+  RETIRE: 18;
   PATCH_HOLD: 16;
+  COLUMN: 1;
   SCRUB_GAP: 2;
 
 type
@@ -31,6 +36,7 @@ type
   lane_t: 0 .. PIXELS_PER_WORD - 1;
   version_t: 0 .. 3;
   frame_cycle_t: 0 .. 7;
+  slot_t: 1 .. 7;
   count_t: 0 .. RETIRE;
   engine_t: 0 .. ENGINES - 1;
   flight_t: 0 .. FLIGHT - 1;
@@ -58,7 +64,9 @@ type
     version: version_t;
     last_first: boolean;
     under: reference_value;
-    forward_due: boolean;
+    stale_pending: boolean;
+    stale_load: 4 .. COMPUTE;
+    stale_held: boolean;
   end;
 
   phase_t: enum { WAIT_TIME, WAIT_DRAIN, INIT, READY };
@@ -112,28 +120,110 @@ begin
   return p / PIXELS_PER_WORD;
 end;
 
--- Reads of an interior patch per bank, counted from the bank of the
--- event's own word. Only the circle and 5 x 5 words are read (6, 5, 5, 5);
--- reading all 27 words gives 7, 7, 6, 7.
-function reads_on(e: event_t; b: bank_t): 0 .. 7;
-var offset: 0 .. BANKS - 1;
+-- Class k of a patch is read on bank (own bank + k) mod 4, one row per
+-- slot from cycle 1, top to bottom, over the rows in which it has a word.
+function class_row(k: bank_t; slot: slot_t): -5 .. 4;
+var n: 0 .. 9;
 begin
-  offset := (b + BANKS - bank_of_word(word_of_pixel(e.pixel))) % BANKS;
-  if FAULT = 4 then
-    if offset = 2 then return 6; else return 7; endif;
+  n := 0;
+  for dy := -4 to 4 do
+    if (k - dy + 8) % 4 != 2 then
+      n := n + 1;
+      if n = slot then
+        return dy;
+      endif;
+    endif;
+  endfor;
+  return -5;
+end;
+
+function class_word(k: bank_t; dy: -4 .. 4): -1 .. 1;
+begin
+  switch (k - dy + 8) % 4
+  case 1: return 1;
+  case 3: return -1;
+  else return 0;
+  endswitch;
+end;
+
+-- A word is read only if a circle or the 5 x 5 uses one of its pixels at
+-- the column phase, which leaves 6, 5, 5 and 5 reads on the own bank and
+-- the next three. Reading all 27 words gives 7, 7, 6 and 7. Every event
+-- has column phase COLUMN, which keeps the state space in bounds.
+function slot_read(e: event_t; b: bank_t; slot: slot_t): boolean;
+var k: bank_t;
+var dy: -5 .. 4;
+var dw: -1 .. 1;
+var extent: 1 .. 4;
+begin
+  k := (b + BANKS - bank_of_word(word_of_pixel(e.pixel))) % BANKS;
+  dy := class_row(k, slot);
+  if dy = -5 then
+    return false;
   endif;
-  if offset = 0 then return 6; else return 5; endif;
+  if FAULT = 4 then
+    return true;
+  endif;
+  dw := class_word(k, dy);
+  if dy = 4 | dy = -4 then
+    extent := 1;
+  elsif dy = 3 | dy = -3 then
+    extent := 2;
+  elsif dy = 2 | dy = -2 then
+    extent := 3;
+  else
+    extent := 4;
+  endif;
+  if dw = 0 then
+    return true;
+  elsif dw < 0 then
+    return extent >= COLUMN + 1;
+  else
+    return extent >= 4 - COLUMN;
+  endif;
 end;
 
 -- The modeled word of each bank is the one that collides. It takes the
--- first or the last read cycle of its bank, chosen per event.
-function read_cycle(e: event_t; b: bank_t; a: addr_t): 1 .. 7;
+-- first or the last read slot of its bank, chosen per event.
+function read_cycle(e: event_t; b: bank_t; a: addr_t): slot_t;
+var n: 0 .. ADDRS;
 begin
-  if e.last_first then
-    return reads_on(e, b) - a;
-  else
-    return 1 + a;
+  n := 0;
+  for i := 1 to 7 do
+    if e.last_first then
+      if slot_read(e, b, 8 - i) then
+        if n = a then
+          return 8 - i;
+        endif;
+        n := n + 1;
+      endif;
+    else
+      if slot_read(e, b, i) then
+        if n = a then
+          return i;
+        endif;
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  error "modeled word has no read slot";
+end;
+
+-- Faults 9 and 10 leave the forward and the window entry at their 1.0 cycles.
+function forward_cycle(): count_t;
+begin
+  if FAULT = 9 then
+    return FORWARD - 1;
   endif;
+  return FORWARD;
+end;
+
+function retire_cycle(): count_t;
+begin
+  if FAULT = 10 then
+    return RETIRE - 1;
+  endif;
+  return RETIRE;
 end;
 
 function in_flight(f: flight_t): boolean;
@@ -193,7 +283,8 @@ begin
   flight[f].pixel := target;
   flight[f].last_first := last_first;
   flight[f].under := reference[target];
-  flight[f].forward_due := false;
+  flight[f].stale_pending := false;
+  flight[f].stale_held := false;
   flight[f].version := (reference[target].version + 1) % 4;
 
   reference[target].version := flight[f].version;
@@ -203,8 +294,10 @@ begin
   next_engine := (next_engine + 1) % ENGINES;
 end;
 
--- The patch is checked as each word lands in it. A pixel that the event
--- admitted one frame earlier writes is checked when the forward arrives.
+-- The patch is checked as each word is read, and the word reaches the patch
+-- registers LOAD_DELAY cycles later. A pixel that the event admitted one
+-- frame earlier writes reads stale from the bank, and the forward must
+-- replace it before the compute stages start.
 procedure load_patch(f: flight_t; p: pixel_t);
 var expected: reference_value;
 var replaced: boolean;
@@ -214,7 +307,7 @@ begin
   endif;
   for g: flight_t do
     if g != f & flight[g].live & flight[g].engine = flight[f].engine
-       & flight[g].count <= PATCH_HOLD then
+       & flight[g].count + LOAD_DELAY <= PATCH_HOLD then
       error "patch registers overwritten while their engine still uses them";
     endif;
   endfor;
@@ -226,7 +319,8 @@ begin
     endif;
   endfor;
   if replaced then
-    flight[f].forward_due := true;
+    flight[f].stale_pending := true;
+    flight[f].stale_load := flight[f].count + LOAD_DELAY;
     return;
   endif;
 
@@ -240,6 +334,15 @@ begin
   endif;
   if surface[p].old & !expected.stale then
     error "a restamp changed a pixel that the event sees as not stale";
+  endif;
+end;
+
+procedure stale_load(f: flight_t);
+begin
+  if flight[f].stale_pending & flight[f].stale_load = flight[f].count then
+    flight[f].stale_pending := false;
+    undefine flight[f].stale_load;
+    flight[f].stale_held := true;
   endif;
 end;
 
@@ -299,7 +402,7 @@ begin
   for f: flight_t do
     if flight[f].live & flight[f].count >= 1 & flight[f].count <= 7 then
       for i: bank_t do
-        if flight[f].count <= reads_on(flight[f], i) then
+        if slot_read(flight[f], i, flight[f].count) then
           claim(owner, i, BY_READ);
           for a: addr_t do
             if i < DATA_BANKS & read_cycle(flight[f], i, a) = flight[f].count then
@@ -314,20 +417,30 @@ begin
     endif;
   endfor;
 
-  -- hazard forward from the event admitted one frame earlier
+  -- patch loads and the hazard forward from the event admitted one frame
+  -- earlier, which wins over a load in the same cycle
   for f: flight_t do
-    if flight[f].live & flight[f].count = FORWARD then
-      found := false;
-      for g: flight_t do
-        if flight[g].live & flight[g].count = FORWARD + 8 & FAULT != 1 then
-          found := true;
-        endif;
-      endfor;
-      if flight[f].forward_due & !found then
-        error "patch value is not the surface after every earlier write";
+    if flight[f].live & flight[f].count >= 4 & flight[f].count <= COMPUTE then
+      if FAULT != 8 then
+        stale_load(f);
       endif;
-      undefine flight[f].forward_due;
-      undefine flight[f].under;
+      if flight[f].count = forward_cycle() & FAULT != 1 then
+        for g: flight_t do
+          if flight[g].live & flight[g].count = forward_cycle() + 8 then
+            flight[f].stale_held := false;
+          endif;
+        endfor;
+      endif;
+      if FAULT = 8 then
+        stale_load(f);
+      endif;
+      if flight[f].count = COMPUTE then
+        if flight[f].stale_pending | flight[f].stale_held then
+          error "patch value is not the surface after every earlier write";
+        endif;
+        undefine flight[f].stale_pending;
+        undefine flight[f].stale_held;
+      endif;
     endif;
   endfor;
 
@@ -411,13 +524,16 @@ begin
 
   for f: flight_t do
     if flight[f].live then
-      if flight[f].count = RETIRE then
+      if flight[f].count = 7 then
+        undefine flight[f].last_first;
+        undefine flight[f].under;
+      endif;
+      if flight[f].count = retire_cycle() then
         flight[f].live := false;
         undefine flight[f].count;
         undefine flight[f].engine;
         undefine flight[f].pixel;
         undefine flight[f].version;
-        undefine flight[f].last_first;
       else
         flight[f].count := flight[f].count + 1;
       endif;
@@ -486,7 +602,9 @@ begin
     undefine flight[f].version;
     undefine flight[f].last_first;
     undefine flight[f].under;
-    undefine flight[f].forward_due;
+    undefine flight[f].stale_pending;
+    undefine flight[f].stale_load;
+    undefine flight[f].stale_held;
   endfor;
   next_flight := 0;
   next_engine := 0;
@@ -544,7 +662,10 @@ end;
 
 -- reachability of the colliding cases
 cover "forward into a patch"
-  exists f: flight_t do flight[f].live & flight[f].count <= 8 & flight[f].forward_due endexists;
+  exists f: flight_t do flight[f].live & flight[f].count <= FORWARD & flight[f].stale_held endexists;
+cover "stale load in the cycle of the forward"
+  exists f: flight_t do flight[f].live & flight[f].count <= FORWARD & flight[f].stale_pending
+    & flight[f].stale_load = FORWARD endexists;
 cover "write-back while the scrubber holds its word"
   exists b: bank_t do scrub[b].state = SCRUB_HOLD & b < DATA_BANKS
     & exists j: lane_t do scrub[b].dirty[j] endexists endexists;

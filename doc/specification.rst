@@ -155,8 +155,8 @@ Class  Cycle 1  Cycle 2  Cycle 3  Cycle 4  Cycle 5  Cycle 6  Cycle 7
 
 Entries are (dy, dw); a word that the phase does not need, or that is
 clipped, leaves its slot to the scrubber. A read issued in cycle c has its
-data registered at the bank's pins in cycle c + 2 and in the patch register
-from c + 3.
+data in the register at the bank's pins in cycle c + 2 and in the class bus
+register in cycle c + 3, when the patch register loads its reduced value.
 
 The scrubber reads a word in a free slot, restamps each pixel that is AGE_LIMIT
 or more ticks old to the current time minus 16,384, and writes the word back
@@ -174,13 +174,16 @@ Cycles count from the admission of the event (cycle 0, frame cycle 0).
 =============  ============================================================
 Cycle          Step
 =============  ============================================================
-0              event admitted and handed to the next engine in turn
+0              event admitted and handed to the next engine in turn, which
+               holds its time and bounds
 1 to 7         bank reads
-2 to 8         read data registered at each bank's pins and aligned into
-               the engine's patch registers
-9              hazard window forwards the previous event's timestamp into
-               the matching patch register, the centre included
-10 to 15       arc tests on both circles and the plane fit
+3 to 9         read data in the registers at each bank's pins
+4 to 10        class bus registered, each stamp reduced in the engine, and
+               the reduced value loaded into its patch register
+10             hazard forward of the previous event's timestamp into the
+               matching patch register, the centre included, with priority
+               over that cycle's load
+11 to 15       arc tests on both circles and the plane fit
 16             write-back of the event's own pixel (frame cycle 0), and the
                corner decision and flow at the result port
 =============  ============================================================
@@ -190,6 +193,31 @@ within the required 20. The next event reads its patch in cycles 9 to 15 of
 this one, before the write-back, so the hazard window holds exactly one
 event, the previous one. The event after that reads after the write-back and
 needs no forward.
+
+The class bus is registered once more between the bank pins and the
+engines, and both engines share that register. No arithmetic goes between
+the bank pins and that register, because the bank flag into the load
+selects was the partition's worst path in release 1.0. Behind it each engine has one
+reduction unit per bus lane, 16 in all, which compares the arriving stamp
+with the event's time, AGE_LIMIT and FRESH_WINDOW. A circle pixel keeps a
+fresh flag, a 5 x 5 pixel keeps a 14-bit age that is 0 when stale, and the
+four pixels on both keep both. The patch registers therefore hold 372 bits
+an engine, where release 1.0 held 855 bits of full timestamps and tested
+every pixel's age in one compute stage. That is most of the area recovered
+in the engines for release 1.1.
+
+A clipped pixel is known from its position and reads as not fresh and age
+0 whatever the bus carries. Its word arrives as zero, which would reduce to
+a valid age whenever the event's time is below AGE_LIMIT.
+
+Because of the extra register, the words of the bottom row (dy = +4) are
+read in cycle 7 and load in cycle 10. The forward must not come before
+them, so it is in cycle 10 and wins over that cycle's load. It passes
+through a reduction unit of its own with the same rule, so a forwarded
+pixel reads exactly as one from a bank, and the window entry lives until
+cycle 18 of the event that it holds. The plane sums are formed in the
+compute stages from the finished patch. A sum built up as words arrive
+would count a forwarded pixel twice.
 
 Top datapath
 ------------

@@ -16,9 +16,12 @@ Surface pipeline model
 ----------------------
 
 ``surface.m`` steps one partition cycle by cycle with ENGINES = 2. Events
-are admitted in frame cycle 0 only, read their patch in cycles 1 to 7, get
-the hazard forward in cycle 9 and write their own pixel back in cycle 16,
-which is frame cycle 0 again. The model holds these tables:
+are admitted in frame cycle 0 only and read their patch in cycles 1 to 7.
+Each word reaches the patch registers three cycles after its read, through
+the registered class bus, so the patch loads in cycles 4 to 10. The hazard
+forward comes in cycle 10 and wins over that cycle's load, the compute
+stages start in cycle 11, and the event writes its own pixel back in cycle
+16, which is frame cycle 0 again. The model holds these tables:
 
 =====================  ==========================================================
 Table                  Contents
@@ -26,11 +29,12 @@ Table                  Contents
 frame cycle            0 to 7
 slot owner             per bank and cycle: initialization, write-back, patch
                        read, scrubber or free; a second claim is an error
-events in flight       three entries, each with its cycle counter (0 to 17),
-                       engine, pixel, the version it writes and the value it
-                       replaces
+events in flight       three entries, each with its cycle counter (0 to 18),
+                       engine, pixel, the version it writes, the value it
+                       replaces, and for a stale bank read the cycle of its
+                       load and whether the patch register holds it
 hazard window          the event admitted eight cycles before a new one, kept
-                       until that event's cycle 17
+                       until that event's cycle 18
 scrubber, per bank     idle or holding a word: address, the pixels read, the
                        cycles since the read and a written-since-read bit per
                        pixel
@@ -45,9 +49,13 @@ Every event's patch covers both words, so every event collides with every
 other. Banks 2 and 3 carry patch reads, write-back slots and their own
 scrubber, but no data. An interior patch that reads only the words the two
 circles and the 5 x 5 use puts 6, 5, 5 and 5 reads on its own bank and the
-next three (21 reads, for every column modulo 4). The model uses those
-counts, and each event chooses whether the modeled word takes the first or
-the last read slot of its bank. Time is abstracted to one bit per pixel:
+next three (21 reads, for every column modulo 4). Each class keeps the
+fixed row slots of the scheduler, and an unused word leaves its slot empty.
+The model takes column phase 1 (x mod 4 = 1), where classes 0 to 3 read in
+cycles 1 to 5 and 7, 2 to 6, 2 to 6 and 2 to 6, and each event chooses
+whether the modeled word takes the first or the last read slot of its bank.
+The own bank's last read is in cycle 7 at every phase, and its load meets
+the forward in cycle 10. Time is abstracted to one bit per pixel:
 an event may arrive one age limit or more after the one before it, which
 makes every pixel stale relative to it.
 
@@ -56,8 +64,9 @@ The checks are:
 - at most one access per bank and cycle
 - every patch read by cycle 7, the write-back in frame cycle 0
 - each patch value is the version after every earlier event's write and
-  before the event's own (checked as each word lands, and at cycle 9 for
-  the pixel that the previous event writes)
+  before the event's own (checked as each word is read, and in cycle 11
+  for the pixel that the previous event writes, after that pixel's load
+  and the forward)
 - a restamp reaches a patch only where the reference pixel is stale
 - the scrubber never overwrites a pixel written after its read
 - with no write pending, every pixel matches the reference
@@ -68,17 +77,17 @@ The checks are:
 
 The design passes all checks (table below). Because a pixel whose writes
 have all landed must equal the reference, the model resets its version
-to 0 at that point, which keeps the state space to about 28 million states.
+to 0 at that point, which keeps the state space to about 14 million states.
 
 Decisions for the RTL
 ~~~~~~~~~~~~~~~~~~~~~
 
-Read slots. A bank's patch reads take frame cycles 1 to n in a fixed order
-and skip every word that neither circle nor the 5 x 5 uses. With the skip,
-the own bank has 6 reads and the write-back, so cycle 7 is always free. If
-all 27 words are read, the own bank has 7 reads, and with the write-back of
-the event two frames earlier on the same bank the bank is busy in all 8
-cycles, so the scrubber never gets it.
+Read slots. A bank's patch reads take fixed slots in frame cycles 1 to 7,
+one row each, and a word that neither circle nor the 5 x 5 uses leaves its
+slot free. With the skip, the own bank has 6 reads and the write-back, so
+one of its 8 slots is always free. If all 27 words are read, the own bank
+has 7 reads, and with the write-back of the event two frames earlier on the
+same bank the bank is busy in all 8 cycles, so the scrubber never gets it.
 
 Scrubber slot rule. Each bank has its own scrubber channel with its own
 address, and it keeps one word outstanding. It reads the word in any slot
@@ -98,10 +107,11 @@ overwrite the new pixel.
 Hazard window. The window compares a new patch with the event admitted
 exactly eight cycles earlier, whose write-back lands in the new event's
 cycle 8. Events admitted 16 or more cycles earlier have written their pixel
-in frame cycle 0, before the new reads. The forward happens in the new
-event's cycle 9, so the window entry lives until cycle 17 of the event that
-it holds, one cycle past its write-back. The forward covers the new event's
-own centre.
+in frame cycle 0, before the new reads. The bottom row's words are read in
+cycle 7 and load in cycle 10, so the forward happens in the new event's
+cycle 10 and must win over the load of that cycle. The window entry then
+lives until cycle 18 of the event that it holds, two cycles past its
+write-back. The forward covers the new event's own centre.
 
 Scrubber time. The scrubber judges age against the timestamp of the last
 admitted event (the initialization time until the first admission) and
@@ -120,9 +130,9 @@ during it collides. The 32-cycle minimum of a lane reset already covers the
 relying on the reset length. A lane reset drops the scrubber's pending write.
 
 Patch registers. The next event on the same engine starts loading the patch
-registers in its cycle 2, which is cycle 18 of the event before it. The
+registers in its cycle 4, which is cycle 20 of the event before it. The
 corner test and the plane fit must therefore take every patch value by cycle
-17.
+19, which cycle 16 meets with room to spare.
 
 Counterexamples and directed tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,6 +167,14 @@ Fault  Variant                           Check that fails                       
 7      initialization without waiting    two accesses to one bank in one cycle         an event admitted, a lane reset in the next cycle held for
        for the pipeline to drain                                                       32 cycles, then a TIME word: the event's result appears and
                                                                                        STATUS[0] sets 256 cycles after the TIME word is read
+8      the cycle-10 load wins over the   patch value is not the surface after every    E0 at (10, 24) in cycle 0 and E1 at (10, 20) in cycle 8: E1
+       forward                           earlier write                                 must see E0's timestamp at offset (0, +4), and likewise at
+                                                                                       (+-1, +4) at the column phases that read those words in
+                                                                                       cycle 7
+9      forward left in cycle 9 while     patch value is not the surface after every    as case 8
+       loads run to cycle 10             earlier write
+10     window entry retired in cycle 17  patch value is not the surface after every    as case 8
+                                         earlier write
 =====  ================================  ============================================  ===============================================================
 
 Cases 2, 4 and 5 depend on where the scrubber is, which the bench cannot
@@ -171,7 +189,9 @@ What the surface model leaves out
 The model has two data words and one address per bank, so the scrubber's
 address compare is only checked on the pixel within the word. Events write
 pixels on banks 0 and 1 only, and the bank map treats the other two the
-same way. Patches at
+same way. Only column phase 1's read slots are modeled. The other phases
+move the free slots of classes 1 to 3 but not their number, and the own
+bank's last read stays in cycle 7. Patches at
 the quadrant edge read fewer words and only free more slots, so they are
 not modeled. Timestamps, polarity, the wrap and the corner and flow
 arithmetic are abstracted to versions and one stale bit, so the restamp
@@ -330,10 +350,10 @@ Runs
 =================  ===========  ============  ========  ==========================
 Model              States       Rules fired   Time      Result
 =================  ===========  ============  ========  ==========================
-surface            27,587,862   60,038,028    168 s     no error
-packets            9,348,512    26,764,384    73 s      no error, liveness holds
+surface            13,581,294   29,355,612    96 s      no error
+packets            9,348,512    26,764,384    66 s      no error, liveness holds
 =================  ===========  ============  ========  ==========================
 
 Times are wall-clock with four threads on a shared machine, so they vary
 by about a third between runs. Every fault variant fails within a second,
-after at most 30,000 states.
+after at most 81,000 states.

@@ -26,9 +26,11 @@ proc net_shapes {} {
 # ones, so setup goes first. At the chip, timing repair leaves alone the
 # reset trees built after placement (it strung 822 buffers along them and
 # left a recovery check at -0.83 ns) and the lane inputs, as on the global
-# routes (grt.tcl). The chip also takes a second round on the first one's
-# wires, since the first left setup at -0.10 ns and a second met it.
-set rounds [expr {$::env(LEVEL) eq "chip" ? 2 : 1}]
+# routes (grt.tcl). Both levels take a second round on the first one's
+# wires: at the chip the first left setup at -0.10 ns and a second met it,
+# and on the 1.1 partition the first aimed at +0.02 ns and its new routes
+# came out at -0.16 ns (a reduction unit's fresh output across the engine).
+set rounds 2
 
 for {set round 1} {$round <= $rounds} {incr round} {
     extract_for_corners {slow fast}

@@ -14,35 +14,50 @@ foreach port {scan_en test_mode} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# Scrubbers beside their banks
-# Each scrubber reads its bank's data into a stale test and a pointer
-# update of about 5 ns. Left free, the placer drew all four to the
-# scheduler at the west end, 900 um from the east banks' data registers.
-# A fence for its registers at the middle of its bank's inner edge keeps
-# that path local.
+# Fences
+# The region holds the matching registers and no other cell.
 set units [$block getDbUnitsPerMicron]
-for {set k 0} {$k < 4} {incr k} {
-    set bank [[$block findInst "u_surface.g_bank\\\[$k\\\].u_bank.u_sram.u_macro"] getBBox]
-    set middle [expr {([$bank xMin] + [$bank xMax]) / 2}]
-    if {$k < 2} {
-        set top [expr {[$bank yMin] - 12 * $units}]
-        set bottom [expr {$top - 40 * $units}]
-    } else {
-        set bottom [expr {[$bank yMax] + 12 * $units}]
-        set top [expr {$bottom + 40 * $units}]
-    }
-    set region [odb::dbRegion_create $block scrubber_$k]
+proc fence {name pattern x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {$middle - 30 * $units}] $bottom [expr {$middle + 30 * $units}] $top
-    set group [odb::dbGroup_create $region scrubber_$k]
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
-        if {[regexp "^u_surface\\.u_scheduler\\.g_scrub\\\\?\\\[$k\\\\?\\\]\\.u_scrubber\\." [$inst getName]]} {
+        if {[regexp $pattern [$inst getName]]} {
             $group addInst $inst
             incr count
         }
     }
-    puts "scrubber $k: $count registers fenced"
+    puts "$name: $count registers fenced"
+}
+
+# Bank read data in a strip along each bank's pin edge, just past its
+# keep-out. The read access takes 5.5 ns of the cycle at the slow corner,
+# and the placer had pulled registers up to 750 um towards the class bus.
+#
+# Scrubbers beside their banks, past the read data: each reads its bank's
+# data into a stale test and a pointer update of about 5 ns, and the placer
+# had drawn all four to the scheduler at the west end, 900 um from the east
+# banks.
+for {set k 0} {$k < 4} {incr k} {
+    set bank [[$block findInst "u_surface.g_bank\\\[$k\\\].u_bank.u_sram.u_macro"] getBBox]
+    set middle [expr {([$bank xMin] + [$bank xMax]) / 2}]
+    if {$k < 2} {
+        set edge [expr {[$bank yMin] - 10 * $units}]
+        set side -1
+    } else {
+        set edge [expr {[$bank yMax] + 10 * $units}]
+        set side 1
+    }
+    set strip [expr {$edge + $side * 12 * $units}]
+    fence read_data_$k "^u_surface\\.g_bank\\\\?\\\[$k\\\\?\\\]\\.u_bank\\.data\\\\?\\\[" \
+        [$bank xMin] [expr {min($edge, $strip)}] [$bank xMax] [expr {max($edge, $strip)}]
+    set near [expr {$strip + $side * 2 * $units}]
+    set far [expr {$near + $side * 40 * $units}]
+    fence scrubber_$k "^u_surface\\.u_scheduler\\.g_scrub\\\\?\\\[$k\\\\?\\\]\\.u_scrubber\\." \
+        [expr {$middle - 30 * $units}] [expr {min($near, $far)}] [expr {$middle + 30 * $units}] [expr {max($near, $far)}]
 }
 
 # Global placement

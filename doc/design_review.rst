@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it, working concrete cases through it. A second review of the plan added
-six cases. Each row gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it. The state column says
-whether that test or run has been seen to pass; the README lists the runs.
+The plan was reviewed against the requirements by working concrete cases
+through it. A second review of the plan added six cases, and the plan of
+release 1.1 was reviewed once more before its RTL. Each row gives the
+failing case, its severity, the fix now in the specification, and the test
+or run that covers it. The README lists the runs.
 
 First review
 ------------
@@ -157,3 +157,84 @@ Second review
        them is always on the event's own bank.
      - Partition bench run ``hazard`` (32 events on one bank across two
        age limits); surface-pipeline model.
+
+Review of the release 1.1 plan
+------------------------------
+
+Release 1.1 takes the engines' per-pixel age tests, their 15-bit patch
+registers and the tracker's 64 parallel key units out of the design without
+changing its function. The plan for that was reviewed by reading it against
+the requirements and the level benches, which are locked for the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - An age reduction on the class bus puts a 15-bit subtraction and two
+       compares on the partition's worst path, which then misses 6.4 ns. A
+       register on the bus moves the last loads, pixels (0, +4) and
+       (+-1, +4), to cycle 10, after a cycle-9 forward, so a back-to-back
+       pair at offset (0, +4) reads the stale bank value.
+     - high
+     - The bus is registered once, shared by both engines, and 16
+       reduction units an engine sit behind it. The patch loads in cycles
+       4 to 10, and the forward moves to cycle 10 with priority over that
+       cycle's load, through a reduction unit of its own.
+     - Partition bench run ``hazard`` (every circle and 5 x 5 offset as a
+       back-to-back pair); unit bench ``evcat_quad_engine`` (252 pairs,
+       every offset at every column phase, the radius-4 outer rows at two
+       age limits); surface model faults 8 to 10; the partition's setup at
+       the slow corner on the bus and reduction paths (runs/).
+   * - 11
+     - Plane sums accumulated while the patch loads count a forwarded
+       pixel twice: with A then B at (+1, 0) and AGE_LIMIT 300, B's bank
+       read gives age 150 and the forward 0, and the sum has already added
+       150. A zero word at a clipped position reduces to age t_event, which
+       is in range whenever t_event is below AGE_LIMIT.
+     - high
+     - The plane sums stay in the compute stages, from cycle 11. A clipped
+       pixel reads as not fresh and age 0 whatever the bus carries.
+     - Partition bench runs ``hazard`` and ``edges``; unit bench
+       ``evcat_quad_engine`` (clipped pixels at every quadrant edge and
+       corner after fresh patches, events at t = 90, 280 and 900 after
+       reset); unit bench ``evcat_event_math``.
+   * - 12
+     - A two-cycle key search misses the position write of the second
+       corner ahead. With track 3 at (55, 20) and TRACK_RADIUS 8, corner k
+       at (62, 20) moves it, corner k+1 at (120, 10) takes another track,
+       and corner k+2 at (62, 26), 6 from track 3, is keyed against
+       (55, 20), 13 away, and starts a new track.
+     - high
+     - The search masks the tracks of both corners ahead and offers them
+       again at their new positions. The positions reach the key units
+       from registers, with no select ahead of the key.
+     - Unit bench ``evcat_tracker_search`` (the sequence for every track
+       number, plain and mirrored, both corners ahead moving tracks, ties,
+       full-rate random streams); chip bench runs ``tracks`` and
+       ``track_search``; chip setup at the slow corner (runs/).
+   * - 13
+     - A host request FIFO shrunk to the longest packet (six entries)
+       accepts about five writes while the output path is held, so the
+       chip's queue and counters runs fail, and six entries break the
+       one-bit steps of its 5-bit Gray pointers at the wrap.
+     - high
+     - The FIFO keeps its 16 entries, as the interface page states.
+     - Chip bench runs ``queue`` and ``counters``.
+   * - 14
+     - Merge queues sized from the mean corner rate drop corners after a
+       read reply: with a corner from every partition each frame, a reply
+       takes one tracker slot, a backlog of one never drains, and a queue
+       of one drops the next corner.
+     - high
+     - Each merge queue keeps its four entries, as the interface page
+       states.
+     - Unit bench ``evcat_merge`` (four partitions' corners every frame with
+       replies between them, every drop checked against the corners ahead
+       of it); chip bench run ``counters``.
+

@@ -226,9 +226,23 @@ The merge takes the four result streams, counts events and corners per
 partition, adds the quadrant offset and passes corners to the tracker,
 round-robin, one every two cycles. Four partitions give at most four corners
 in 8 cycles, which is exactly the merge rate. The tracker keeps the 64 track
-positions in registers for a parallel nearest-match search and the flows in
-the 64 x 64 SRAM, updated read-modify-write with a bypass for back-to-back
-updates of one track. Records go into the 256 x 32 record queue, two words
+positions in registers and the flows in the 64 x 64 SRAM, updated
+read-modify-write with a bypass for back-to-back updates of one track.
+
+A corner enters the tracker every other cycle, so its nearest-match search
+takes both cycles of its slot. 32 key units key the first half of the
+tracks in one cycle and the second half in the next, and each half's keys
+are reduced to their best in the cycle after they are formed. The two
+tracks of a key unit swap registers every cycle, so each key starts at a
+register with no select ahead of it. Because the search takes a cycle more
+than a single-cycle one, the keys of a corner can miss the position writes
+of both corners ahead of it: those two tracks are masked in the reduction
+and offered again at their new positions when the choice is made. A record
+leaves the tracker seven cycles after its corner enters (six in release
+1.0); the records and their order are unchanged. Release 1.0 keyed all 64
+tracks at once into 512 key registers.
+
+Records go into the 256 x 32 record queue, two words
 each. The serializer sends a record every 16 core cycles (102.4 ns), so the
 host link carries 9.8 million records a second, which is the bound on the
 corner rate that the host sees. The host receiver runs on ``host_clk`` and
@@ -266,47 +280,56 @@ edge, so that all bank pins face the band between them where the patch
 registers and engines sit, and the result registers at the east pins. The
 banks block Metal1 to Metal4, so only Metal5 crosses them.
 
+Two kinds of register are fenced in the strip, because the placer drew
+them far from the macros they serve. Each bank's 60 read data registers
+stand in a 12 um strip just past the bank's keep-out along its pin edge,
+since the read access leaves little of the cycle. Each scrubber's
+registers stand in a 60 x 40 um fence at the middle of its bank, past the
+read data, since its stale test and pointer update take about 5 ns from
+the bank's data.
+
 Sizes
 ~~~~~
 
 The partition strip was first estimated at 1,971 x 533 um (1.05 mm2). Less
-its macros (430,243 um2) that leaves 16 um2 per cell at 65%, while the patch
-and bank output registers alone, as 73 um2 scan flops, take about 208,000
-um2 of it. The strip is therefore sized from the first synthesis with scan,
-at 1:3.7 and 65%; runs/ records the measured area and the resulting strip,
-core and die.
+its macros (430,243 um2) that leaves 16 um2 per cell at 65%, while in
+release 1.0 the patch and bank output registers alone, as 73 um2 scan
+flops, took about 208,000 um2 of it. The strip is therefore sized from the
+first synthesis with scan, at 1:3.7 and 65% of the rows that can hold
+cells; runs/ records the measured area and the resulting strip, core and
+die.
 
 The outline as derived by the floorplan scripts from the synthesized
-netlists of run R9 (partition and chip):
+netlists of release 1.1 (run R11):
 
-- Partition: 593,312 um2 of cells counted as scan flops, over 0.65, plus
-  430,243 um2 of macros, is 1,343,031 um2. At 1:3.7 that is 602.5 um high,
-  rounded up to 160 rows of 3.78 um: a core of 2,237.76 x 604.80 um
-  (1.353 mm2), and with a margin of two rows and 16 sites, a strip of
-  2,253.12 x 619.92 um (1.397 mm2).
-- Chip core: four strips and five 30 um channels, 2,629.68 um, rounded
-  down to 695 rows: 2,627.10 um high. The top region holds 615,541 um2 of
-  top cells with scan at 64% plus the two SRAMs (146,756 um2), 422.0 um wide
-  over that height. With the strip and one channel the core is 2,705.28 um
-  wide (7.11 mm2).
+- Partition: 396,196 um2 of cells counted as scan flops, over 0.65, plus
+  430,243 um2 of macros and 63,173 um2 of rows cut round them (16 um
+  beside each macro, 10 um on its pin side, and the gap between the bank
+  columns), is 1,102,947 um2. At 1:3.7 that is 546.0 um high, rounded up
+  to 145 rows of 3.78 um: a core of 2,028.00 x 548.10 um (1.112 mm2), and
+  with a margin of two rows and 16 sites, a strip of 2,043.36 x 563.22 um
+  (1.151 mm2).
+- Chip core: four strips and five 30 um channels, 2,402.88 um, rounded
+  down to 635 rows: 2,400.30 um high. The top region holds 552,942 um2 of
+  top cells with scan at 64% plus the two SRAMs (146,756 um2), 421.1 um wide
+  over that height. With the strip and one channel the core is 2,494.56 um
+  wide (5.99 mm2).
 - Die: the core plus 360.32 um on each side (the pad ring 140 um inside
-  the die edge, 180 um pads, and 40.32 um for the core ring), 3,425.92 x
-  3,347.74 um (11.47 mm2), against the plan's estimate of 6.8 mm2, since
-  both levels synthesized larger than planned. The outline at RTL freeze
-  was 3,425.44 um wide; the host FIFO change after it moved the top's
-  synthesized area by enough for one more site.
+  the die edge, 180 um pads, and 40.32 um for the core ring), 3,215.20 x
+  3,120.94 um (10.03 mm2), against 11.47 mm2 in release 1.0 and the plan's
+  first estimate of 6.8 mm2.
 
-The plan's cell counts were first estimates (25,000 a partition, 18,000 in
-the top, 118,000 in all) and now carry the synthesized counts with
-ENGINES = 2 (about 35,000, 32,600 and 172,600). In R9 a partition
-synthesizes to 34,993 cells and is placed with 40,658, and the top to
-32,745 and 39,012, so the chip holds 172,717 synthesized and 201,644 placed
-cells and 22 SRAMs.
-
-The west side sets a floor on the die height: 24 lane pads and one supply
-pad per lane fill 28 slots of 80 um, 2,240 um, plus two 180 um corners. The
-core is the stack of four strips and five 30 um channels; the die adds the
-core ring and the pad ring.
+The west side sets a floor on the core height. Each lane's six signal
+pads and one supply pad make a group of 570 um (seven 80 um slots and a
+filler gap beside the supply pad), and the four groups with a filler gap
+between them need 2,310 um of pad row. The pad row is the core plus the
+40.32 um core ring at each end, so the core must be at least 590 rows (2,230.20 um)
+high. In release 1.1 the stack (2,400.30 um) is higher, and the strips'
+pitch (593.22 um) leaves 23 um between the groups, each centred on its
+partition. The floorplan pushes pad groups apart wherever they would touch
+and stops where a row is too short for its pads. On the east side the host
+group of 20 pads (1,650 um with its gaps) stands below the SRAMs with
+3 um to spare.
 
 Power
 -----

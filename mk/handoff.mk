@@ -106,3 +106,20 @@ skew-report-selftest:
 	     && grep -q '^FAIL  lane 1 spread slow' $(SKEW_SELFTEST)/skew_slow.txt; then \
 	    echo "PASS  skew report failed on lane 1 alone: $$(grep '^FAIL' $$log)"; \
 	  else echo "FAIL  skew report did not fail on lane 1 alone"; grep -E '^(PASS|FAIL)' $$log; exit 1; fi
+
+# Second case of the board drive
+# Flat timing and the skew report again on the same layout, with 1.5 to
+# 2 ns edges at every input pad in place of the specified drive.
+BOARD_EDGE_SDC := constraints/chip/board_edge.sdc
+.PHONY: board-edge
+board-edge: scripts-views
+	@mkdir -p $(SCRIPTS_OUT)/board_edge
+	@$(PYTHON_EXE) scripts/handoff_manifest.py views $(HANDOFF_VIEWS)
+	@export EXTRA_SDC=$(BOARD_EDGE_SDC); failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(call flat_run,flat_timing,$$corner,$$mode,$(SCRIPTS_OUT)/board_edge/$${mode}_$$corner.log,$(SCRIPTS_VIEWS)); \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; done; flat=$$failed; \
+	$(call skew_report_run,$(HANDOFF_VIEWS),$(SCRIPTS_OUT)/board_edge); \
+	[ $$flat -eq 0 ] || failed=1; \
+	echo "reports: $(SCRIPTS_OUT)/board_edge"; exit $$failed

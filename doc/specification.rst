@@ -237,10 +237,12 @@ tracks of a key unit swap registers every cycle, so each key starts at a
 register with no select ahead of it. Because the search takes a cycle more
 than a single-cycle one, the keys of a corner can miss the position writes
 of both corners ahead of it: those two tracks are masked in the reduction
-and offered again at their new positions when the choice is made. A record
-leaves the tracker seven cycles after its corner enters (six in release
-1.0); the records and their order are unchanged. Release 1.0 keyed all 64
-tracks at once into 512 key registers.
+and offered again at their new positions when the choice is made. The
+track that the corner just ahead takes is known only as the first half is
+reduced, so each group of 16 keeps its best and its second key, and the
+second stands in where the best is that track. A record leaves the tracker
+one cycle later than in release 1.0; the records and their order are
+unchanged. Release 1.0 keyed all 64 tracks at once into 512 key registers.
 
 Records go into the 256 x 32 record queue, two words
 each. The serializer sends a record every 16 core cycles (102.4 ns), so the

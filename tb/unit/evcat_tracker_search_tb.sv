@@ -9,6 +9,7 @@ module evcat_tracker_search_tb;
   localparam int TRACKS = 64;
   localparam int RADIUS = 8;
   localparam int NO_TRACK = -1;
+  localparam int LATENCY = 7;
 
   logic clk = 0;
   logic rst_n = 0;
@@ -49,6 +50,7 @@ module evcat_tracker_search_tb;
   track_model_t model = new();
   logic [63:0] expected[$];
   bit reply_expected[$];
+  int due[$];
   int errors = 0;
   int records = 0;
   int replies = 0;
@@ -70,7 +72,20 @@ module evcat_tracker_search_tb;
     errors++;
   endfunction
 
-  // Record check, in order
+  // Core cycles, counted at rising edges
+  // A process woken by the same edge still reads the count before it.
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Record check, in order and at exactly LATENCY cycles after entry
+  function automatic void check_latency(string what);
+    int entry = due.pop_front();
+    if (cycle - entry != LATENCY)
+      fail($sformatf("%s, %s %0d cycles after its entry, want %0d", case_name, what, cycle - entry, LATENCY));
+  endfunction
+
   always @(posedge clk) begin
     if (rst_n && out_valid) begin
       if (expected.size() == 0 || reply_expected[0]) begin
@@ -78,6 +93,7 @@ module evcat_tracker_search_tb;
       end else begin
         logic [63:0] want;
         void'(reply_expected.pop_front());
+        check_latency($sformatf("record %0d", records));
         want = expected.pop_front();
         if (out_record !== want)
           fail($sformatf("%s, record %0d: got %s, want %s", case_name, records,
@@ -90,6 +106,7 @@ module evcat_tracker_search_tb;
         fail("unexpected reply slot");
       end else begin
         void'(reply_expected.pop_front());
+        check_latency("reply slot");
         replies++;
       end
     end
@@ -171,6 +188,7 @@ module evcat_tracker_search_tb;
     previous_y = model.y[track];
     expected.push_back(model.record(corner, int'(radius)));
     reply_expected.push_back(0);
+    due.push_back(cycle + 1);
     shift_ahead(track, previous_valid, previous_x, previous_y);
   endtask
 
@@ -178,6 +196,7 @@ module evcat_tracker_search_tb;
     next_slot();
     in_reply_slot = 1;
     reply_expected.push_back(1);
+    due.push_back(cycle + 1);
     shift_ahead(NO_TRACK, 0, 0, 0);
   endtask
 
@@ -200,6 +219,7 @@ module evcat_tracker_search_tb;
       fail($sformatf("%0d records never came out", reply_expected.size()));
       expected.delete();
       reply_expected.delete();
+      due.delete();
     end
   endtask
 
@@ -239,6 +259,13 @@ module evcat_tracker_search_tb;
     return make_corner(4 + 9 * (index % 14), 45 + 9 * (index / 14));
   endfunction
 
+  // Edge fillers sit 9 apart in rows 4 to 22 and 105 to 123, out of reach
+  // of case points in rows 30 to 97.
+  function automatic corner_t edge_filler(int index);
+    int row = index / 14;
+    return make_corner(4 + 9 * (index % 14), (row < 3) ? 4 + 9 * row : 105 + 9 * (row - 3));
+  endfunction
+
   task automatic expect_track(string name, int got, int want);
     cases++;
     if (got != want)
@@ -248,7 +275,7 @@ module evcat_tracker_search_tb;
   // Tracks given numbers
   // The listed points start the listed tracks and fillers take the other
   // numbers below them, since a new track takes the lowest free number.
-  task automatic place(int numbers[$], corner_t points[$]);
+  task automatic place(int numbers[$], corner_t points[$], bit edge_fillers = 0);
     int top = -1;
     int track;
     foreach (numbers[i])
@@ -262,9 +289,70 @@ module evcat_tracker_search_tb;
         give(points[chosen], track);
         expect_track("place", track, number);
       end else begin
-        give(filler(number), track);
+        give(edge_fillers ? edge_filler(number) : filler(number), track);
       end
     end
+  endtask
+
+  // Best of a half taken ahead
+  // Tracks a and b start at (50,50) and (40,50), and b moves to (44,50).
+  // Corner k - 1, or k - 2 with a new track or a reply slot as k - 1, moves
+  // a to (57,50). The corner at (48,50) is then 2 from a's old place, which
+  // its keys can still hold, 9 from its new one and 4 from b, so it must
+  // take b.
+  task automatic best_taken(int a, int b, int between, bit mirror);
+    int track;
+    string betweens[3] = '{"just ahead", "two ahead, a new track between", "two ahead, a reply slot between"};
+    string name = $sformatf("best taken %s, tracks %0d and %0d%s", betweens[between], a, b,
+                            mirror ? " mirrored" : "");
+    restart(name);
+    place('{a, b}, '{at(50, 50, mirror), at(40, 50, mirror)}, 1);
+    give(at(44, 50, mirror), track);
+    expect_track(name, track, b);
+    idle(2);
+    give(at(57, 50, mirror), track);
+    expect_track(name, track, a);
+    if (between == 1)
+      give(at(100, 35, mirror), track);
+    else if (between == 2)
+      give_reply_slot();
+    give(at(48, 50, mirror), track);
+    expect_track(name, track, b);
+    drain();
+  endtask
+
+  // One track moved by both corners ahead, nearest at its older place
+  // Track t starts at (60,50) and steps to (50,50), so that track b at
+  // (49,52) stays the farther. The corners at (55,50) and (60,50), or at
+  // (57,50) and (64,50), move t twice, and the corner at (53,50) is then 2
+  // or 4 from t's place after the first move, 7 or 11 from its last, and 6
+  // from b. It must take b. Without b, only the far moves are run, and the
+  // corner must start a new track.
+  task automatic twice_moved(int t, int b, bit far, bit mirror);
+    int track;
+    int approach[3] = '{55, 52, 50};
+    int steps[2];
+    string name = $sformatf("twice moved %s, track %0d, %s%s", far ? "far" : "near", t,
+                            (b == NO_TRACK) ? "no other track" : $sformatf("other track %0d", b),
+                            mirror ? " mirrored" : "");
+    steps = far ? '{57, 64} : '{55, 60};
+    restart(name);
+    if (b == NO_TRACK)
+      place('{t}, '{at(60, 50, mirror)}, 1);
+    else
+      place('{t, b}, '{at(60, 50, mirror), at(49, 52, mirror)}, 1);
+    foreach (approach[i]) begin
+      give(at(approach[i], 50, mirror), track);
+      expect_track(name, track, t);
+    end
+    idle(2);
+    foreach (steps[i]) begin
+      give(at(steps[i], 50, mirror), track);
+      expect_track(name, track, t);
+    end
+    give(at(53, 50, mirror), track);
+    expect_track(name, track, (b == NO_TRACK) ? t + 1 : b);
+    drain();
   endtask
 
   // Second corner ahead
@@ -442,11 +530,31 @@ module evcat_tracker_search_tb;
 
   int sweep[$] = '{0, 1, 3, 31, 32, 35, 62, 63};
 
+  // Pairs in one group of four, one group of 16, both groups of a half, and
+  // both halves
+  int taken_pairs[$][2] = '{'{1, 2}, '{2, 1}, '{3, 4}, '{4, 3}, '{3, 9}, '{9, 3}, '{3, 20}, '{20, 3},
+                            '{16, 31}, '{33, 34}, '{34, 33}, '{35, 36}, '{36, 35}, '{35, 41}, '{41, 35},
+                            '{35, 52}, '{52, 35}, '{3, 35}, '{35, 3}, '{0, 62}, '{62, 0}};
+  int moved_pairs[$][2] = '{'{3, 4}, '{4, 3}, '{3, 9}, '{3, 20}, '{35, 36}, '{36, 35}, '{35, 52},
+                            '{3, 35}, '{35, 3}, '{0, 62}, '{62, 0}};
+
   initial begin
     $display("tracker search bench");
     repeat (4) @(negedge clk);
     rst_n = 1;
     repeat (2) @(negedge clk);
+
+    for (int mirror = 0; mirror < 2; mirror++) begin
+      foreach (taken_pairs[i])
+        for (int between = 0; between < 3; between++)
+          best_taken(taken_pairs[i][0], taken_pairs[i][1], between, mirror);
+      foreach (moved_pairs[i]) begin
+        twice_moved(moved_pairs[i][0], moved_pairs[i][1], 0, mirror);
+        twice_moved(moved_pairs[i][0], moved_pairs[i][1], 1, mirror);
+      end
+      twice_moved(3, NO_TRACK, 1, mirror);
+      twice_moved(35, NO_TRACK, 1, mirror);
+    end
 
     for (int number = 0; number < TRACKS; number++)
       for (int mirror = 0; mirror < 2; mirror++) begin

@@ -215,9 +215,11 @@ the requirements and the level benches, which are locked for the release.
        again at their new positions. The positions reach the key units
        from registers, with no select ahead of the key.
      - Unit bench ``evcat_tracker_search`` (the sequence for every track
-       number, plain and mirrored, both corners ahead moving tracks, ties,
-       full-rate random streams); chip bench runs ``tracks`` and
-       ``track_search``; chip setup at the slow corner (runs/).
+       number, plain and mirrored, both corners ahead moving tracks, a
+       half's best taken by the corner just ahead or two ahead, one track
+       moved by both corners ahead, ties, full-rate random streams, every
+       record seven cycles after its corner); chip bench runs ``tracks``
+       and ``track_search``; chip setup at the slow corner (runs/).
    * - 13
      - A host request FIFO shrunk to the longest packet (six entries)
        accepts about five writes while the output path is held, so the

@@ -241,8 +241,8 @@ and offered again at their new positions when the choice is made. The
 track that the corner just ahead takes is known only as the first half is
 reduced, so each group of 16 keeps its best and its second key, and the
 second stands in where the best is that track. A record leaves the tracker
-one cycle later than in release 1.0; the records and their order are
-unchanged. Release 1.0 keyed all 64 tracks at once into 512 key registers.
+seven cycles after its corner enters, one more than in release 1.0; the
+records and their order are unchanged. Release 1.0 keyed all 64 tracks at once into 512 key registers.
 
 Records go into the 256 x 32 record queue, two words
 each. The serializer sends a record every 16 core cycles (102.4 ns), so the

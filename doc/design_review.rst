@@ -240,3 +240,28 @@ the requirements and the level benches, which are locked for the release.
        replies between them, every drop checked against the corners ahead
        of it); chip bench run ``counters``.
 
+One more fault in the plan turned up while the tracker's RTL was written,
+not in the review. It is kept here with the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - Reducing the first half of the keys to a single best fails when the
+       corner just ahead takes that track, since its choice is made in the
+       cycle of that reduction and cannot be masked there. Tracks A at
+       (50, 50) and B at (44, 50), TRACK_RADIUS 8: corner k-1 at (57, 50)
+       takes A, and corner k at (48, 50), 4 from B, starts a new track.
+     - high
+     - Each group of 16 keeps its best and its second key; a cycle later
+       the second stands in where the best is the track just taken.
+     - Unit bench ``evcat_tracker_search`` (best taken one and two ahead,
+       21 track pairs in both halves, plain and mirrored); the bench fails
+       on the tracker without the second key.
+

@@ -26,11 +26,40 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and four pairs on the north and south edges.
 # TopMetal2 lines wider than 5 um stand 5 um apart, and the ring keeps
 # inside the 40 um between the pads and the core.
+#
+# The track memory stands turned, with its array supply pins (VDDARRAY!) in a
+# 19 um band at its west end, narrower than the TopMetal1 pitch: on release
+# 1.1's outline the nearest VDD strap missed that band by 0.8 um. The
+# straps' offset therefore puts a VDD strap (half a pitch after each VSS
+# strap) in the middle of the band, and every top SRAM's supply pins are
+# checked for a strap of their net once the grid is built.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set strap_pitch 50.16
+set core_x [expr {[[$block getCoreArea] xMin] / double($units)}]
+set array_band {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_1P_64x64* [[$inst getMaster] getName]]} {
+        set array_band [[$inst findITerm VDDARRAY!] getBBox]
+    }
+}
+if {$array_band eq ""} {
+    error "pdn: no track memory to place the straps by"
+}
+set band_centre [expr {([$array_band xMin] + [$array_band xMax]) / 2.0 / $units}]
+set strap_offset [expr {fmod($band_centre - $core_x - $strap_pitch / 2, $strap_pitch)}]
+if {$strap_offset < 0} {
+    set strap_offset [expr {$strap_offset + $strap_pitch}]
+}
+set strap_offset [expr {round($strap_offset / 0.01) * 0.01}]
+puts [format "pdn: TopMetal1 straps at offset %.2f um, VDD over the track memory's array band at %.2f um" \
+    $strap_offset $band_centre]
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {12.0 12.0} -spacings {5.0 5.0} \
     -core_offsets {3.0 3.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.16 -offset 12.54 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -47,6 +76,30 @@ define_pdn_grid -macro -name srams -cells {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHP
 add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
 
 pdngen
+
+# Every supply pin of the top SRAMs under a TopMetal1 strap of its net
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni {VDD! VDDARRAY! VSS!}} continue
+        set net [expr {$pin eq "VSS!" ? "VSS" : "VDD"}]
+        set box [$iterm getBBox]
+        set crossed 0
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} continue
+                if {[$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax]
+                        && [$sbox yMin] <= [$box yMin] && [$sbox yMax] >= [$box yMax]} {
+                    set crossed 1
+                }
+            }
+        }
+        if {!$crossed} {
+            error "pdn: [$inst getName]/$pin has no TopMetal1 $net strap across it"
+        }
+    }
+}
 
 # Supply pads to the core ring
 # The generator's own pad connections are left out. On the east and west

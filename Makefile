@@ -168,6 +168,11 @@ doc-pictures: build/quad/6_final.odb build/chip/6_final.odb
 	    || { tail -20 build/$$level/logs/picture_doc.log; exit 1; }; \
 	done
 
+# The pad tables of the integration notes, printed from the routed chip
+.PHONY: pad-tables
+pad-tables:
+	@python3 scripts/pad_tables.py build/chip/final.def $(PLATFORM)/lef/sg13g2_io.lef
+
 # Stage targets
 .PHONY: quad-synth quad-floorplan quad-scan quad-pdn quad-place quad-cts quad-grt quad-route quad-eco quad-final \
   quad-gds quad-views quad-picture

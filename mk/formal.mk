@@ -7,9 +7,23 @@ HOST_RX_PROOF := tests/formal/host_rx_fifo
 HOST_RX_MUTANT := $(FORMAL)/host_rx_fifo_mutant
 HOST_RX_LINE := rtl/chip/evcat_host_rx_line.v
 
-.PHONY: formal formal-host-rx-fifo
+.PHONY: formal formal-host-rx-fifo formal-count-sync formal-lane-enable
 
-formal: formal-host-rx-fifo
+formal: formal-host-rx-fifo formal-count-sync formal-lane-enable
+
+# One task's ending against the one expected
+# A task expected to fail must also show the assertion that broke. Leaves
+# 1 in $failed when the ending differs.
+# $(call formal_task,PROOF,TASK,EXPECTED,TEXT)
+define formal_task
+status=$$(cut -d' ' -f1 $(FORMAL)/$(1)_$(2)/status 2>/dev/null); \
+trace=$$(grep -o 'failed assertion .* step [0-9]*' $(FORMAL)/$(1)_$(2)/logfile.txt 2>/dev/null | head -1); \
+if [ "$$status" = $(3) ] && { [ $(3) = PASS ] || [ -n "$$trace" ]; }; then \
+  echo "PASS  $(1) $(2): $(4)$${trace:+ at step $${trace##* }}"; \
+else \
+  echo "FAIL  $(1) $(2): ended $${status:-without a status}, expected $(3)"; failed=1; \
+fi
+endef
 
 # Host FIFO handshake
 # The proof at the interface's clocks must end proved, and the same proof
@@ -37,3 +51,40 @@ formal-host-rx-fifo:
 	  fi; \
 	  [ $$status -eq 0 ] && [ "$$rates" = PASS ] && [ "$$short" = FAIL ] && [ -n "$$trace" ] \
 	    || { grep -E 'DONE|summary: .*(returned|failed)|ERROR' $(FORMAL)/host_rx_fifo.log | tail -20; exit 1; }
+
+# Lane counters
+# A second synchronizer stage without reset must change neither count under
+# resets that see a clock edge, and must change one under a reset that ends
+# before any edge. make writes that copy of the synchronizer.
+COUNT_SYNC_PROOF := tests/formal/count_sync
+COUNT_SYNC_MUTANT := $(FORMAL)/count_sync_mutant
+COUNT_SYNC_RTL := rtl/common/evcat_sync2.v
+
+formal-count-sync:
+	@mkdir -p $(COUNT_SYNC_MUTANT)
+	@sed -f $(COUNT_SYNC_PROOF)/unreset_stage2.sed $(COUNT_SYNC_RTL) > $(COUNT_SYNC_MUTANT)/evcat_sync2_mutant.v
+	@grep -q 'stage2 <= {WIDTH' $(COUNT_SYNC_MUTANT)/evcat_sync2_mutant.v \
+	  && { echo "FAIL  count_sync: the reset of the second stage was not taken out of $(COUNT_SYNC_RTL)"; exit 1; } || true
+	@COUNT_SYNC_MUTANT=$(COUNT_SYNC_MUTANT) sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/count_sync \
+	  $(COUNT_SYNC_PROOF)/count_sync.sby > $(FORMAL)/count_sync.log 2>&1; code=$$?; failed=0; \
+	  $(call formal_task,count_sync,legal,PASS,both counts equal under legal resets (proved)); \
+	  $(call formal_task,count_sync,reaches,PASS,both counts move after a second reset); \
+	  $(call formal_task,count_sync,short_reset,FAIL,the counts differ after a reset with no clock edge); \
+	  [ $$code -eq 0 ] && [ $$failed -eq 0 ] \
+	    || { grep -E 'DONE|summary: .*(returned|failed)|ERROR' $(FORMAL)/count_sync.log | tail -20; exit 1; }
+
+# Lane read side
+# Out of a lane reset of the interface's minimum, the read side must see
+# the write side down before it sees it up, and a one-cycle lane reset
+# must break that.
+LANE_ENABLE_PROOF := tests/formal/lane_enable
+
+formal-lane-enable:
+	@mkdir -p $(FORMAL)
+	@sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/lane_enable \
+	  $(LANE_ENABLE_PROOF)/lane_enable.sby > $(FORMAL)/lane_enable.log 2>&1; code=$$?; failed=0; \
+	  $(call formal_task,lane_enable,legal,PASS,the write side is seen down before up (proved)); \
+	  $(call formal_task,lane_enable,reaches,PASS,a whole lane reset ends with the read side enabled); \
+	  $(call formal_task,lane_enable,short_reset,FAIL,the one-cycle lane reset reaches the hold case); \
+	  [ $$code -eq 0 ] && [ $$failed -eq 0 ] \
+	    || { grep -E 'DONE|summary: .*(returned|failed)|ERROR' $(FORMAL)/lane_enable.log | tail -20; exit 1; }

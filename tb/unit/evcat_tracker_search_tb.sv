@@ -410,6 +410,50 @@ module evcat_tracker_search_tb;
     drain();
   endtask
 
+  // Moved away, one or two corners ahead
+  // Track a at (20,10) moves to (20,3), then a corner at (20,12), 2 from
+  // the old place and 9 from the new one, starts a new track. With ahead
+  // 2 a new track at (110,20) comes between, and two idle slots keep the
+  // write that placed a out of the way. Every number is tried, so the mask
+  // of every key unit is needed in both halves.
+  task automatic moved_away(int a, bit second, bit mirror);
+    int track;
+    string name = $sformatf("moved away, track %0d, ahead %0d%s", a, second ? 2 : 1, mirror ? " mirrored" : "");
+    restart(name);
+    place('{a}, '{at(20, 10, mirror)});
+    idle(2);
+    give(at(20, 3, mirror), track);
+    expect_track(name, track, a);
+    if (second) begin
+      give(at(110, 20, mirror), track);
+      expect_track(name, track, a + 1);
+    end
+    give(at(20, 12, mirror), track);
+    expect_track(name, track, second ? a + 2 : a + 1);
+    drain();
+  endtask
+
+  // Second choice standing in for a moved best
+  // In the first half the corner just ahead is masked only after the
+  // keys are reduced, so the best's track is replaced by the runner-up of
+  // its quarter, from its own group of four keys or from another group.
+  // Track a at (20,10) is 3 from the corner at (23,10) and track b at
+  // (29,10) is 6 from it, but corner k first moves a to (14,10), 9 away.
+  // Two idle slots after the tracks are placed keep their own writes out
+  // of the way.
+  task automatic stand_in(int a, int b, bit mirror);
+    int track;
+    string name = $sformatf("stand-in, best %0d, runner-up %0d%s", a, b, mirror ? " mirrored" : "");
+    restart(name);
+    place('{a, b}, '{at(20, 10, mirror), at(29, 10, mirror)});
+    idle(2);
+    give(at(14, 10, mirror), track);
+    expect_track(name, track, a);
+    give(at(23, 10, mirror), track);
+    expect_track(name, track, b);
+    drain();
+  endtask
+
   // Random streams with no idle slot
   function automatic int clamp(int value, int low, int high);
     return (value < low) ? low : ((value > high) ? high : value);
@@ -486,6 +530,26 @@ module evcat_tracker_search_tb;
           end
     end
     replaced_ahead();
+
+    for (int mirror = 0; mirror < 2; mirror++) begin
+      for (int number = 0; number < TRACKS - 2; number++)
+        for (int second = 0; second < 2; second++)
+          moved_away(number, second, mirror);
+
+      // Every order of best and runner-up in each group of four
+      for (int group = 0; group < 8; group++)
+        for (int best = 0; best < 4; best++)
+          for (int runner = 0; runner < 4; runner++)
+            if (runner != best)
+              stand_in(4 * group + best, 4 * group + runner, mirror);
+
+      // Runner-up from another group of the same quarter
+      for (int quarter = 0; quarter < 2; quarter++)
+        for (int first = 0; first < 4; first++)
+          for (int other = 0; other < 4; other++)
+            if (other != first)
+              stand_in(16 * quarter + 4 * first + other, 16 * quarter + 4 * other + first, mirror);
+    end
     $display("directed cases %0d, records %0d", cases, records);
 
     restart("random, two features");

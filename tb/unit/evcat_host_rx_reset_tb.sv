@@ -204,6 +204,30 @@ module evcat_host_rx_reset_tb;
         rst_n = 1'b1;
         drain("packet after rst_n in a break");
 
+        // rst_n inside a break, released while rx_frame is still high. The
+        // line high at the first edge after rst_n is a new frame, which ends
+        // 12 cycles later and is counted as HEADER, since the break count
+        // starts again at the release.
+        repeat (BREAK_CYCLES + 60) line_queue.push_back({1'b1, 4'h0});
+        line_queue.push_back({1'b0, 4'h0});
+        repeat (BREAK_CYCLES + 10) @(posedge host_clk);
+        rst_n = 1'b0;
+        #400.0;
+        wait (line_queue.size() == 13);
+        @(negedge host_clk);
+        #(HOST_HALF / 2.0);
+        rst_n = 1'b1;
+        wait (line_queue.size() == 0);
+        repeat (40) @(posedge core_clk);
+        if (malformed_count !== 56'd1) begin
+            $display("ERROR: a frame high through the release of rst_n gave malformed counts %h, expected one HEADER",
+                     malformed_count);
+            errors++;
+        end
+        number = 8'd0;
+        send_write(number, 16'h0040, 32'h4444_0000, 1'b1);
+        drain("packet after a frame held through rst_n");
+
         $display("INFO: %0d requests taken", taken);
         if (errors == 0) begin
             $display("BENCH PASS");

@@ -7,9 +7,9 @@ HOST_RX_PROOF := tests/formal/host_rx_fifo
 HOST_RX_MUTANT := $(FORMAL)/host_rx_fifo_mutant
 HOST_RX_LINE := rtl/chip/evcat_host_rx_line.v
 
-.PHONY: formal formal-host-rx-fifo formal-count-sync formal-lane-enable
+.PHONY: formal formal-host-rx-fifo formal-count-sync formal-lane-enable formal-scrub-slots
 
-formal: formal-host-rx-fifo formal-count-sync formal-lane-enable
+formal: formal-host-rx-fifo formal-count-sync formal-lane-enable formal-scrub-slots
 
 # One task's ending against the one expected
 # A task expected to fail must also show the assertion that broke. Leaves
@@ -88,3 +88,30 @@ formal-lane-enable:
 	  $(call formal_task,lane_enable,short_reset,FAIL,the one-cycle lane reset reaches the hold case); \
 	  [ $$code -eq 0 ] && [ $$failed -eq 0 ] \
 	    || { grep -E 'DONE|summary: .*(returned|failed)|ERROR' $(FORMAL)/lane_enable.log | tail -20; exit 1; }
+
+# Scrubber slots
+# Every bank must leave its scrubber a slot in every frame, both in the
+# scheduler and in a copy that make writes, which plans reads in all of
+# read cycles 1 to 7. The copy must be seen to read where the scheduler
+# does not, and a second copy that plans reads in every cycle must be seen
+# to take a frame's last free slot.
+SCRUB_SLOTS_PROOF := tests/formal/scrub_slots
+SCRUB_SLOTS_COPY := $(FORMAL)/scrub_slots_copy
+SCRUB_SLOTS_RTL := rtl/quad/evcat_quad_scheduler.v
+
+formal-scrub-slots:
+	@mkdir -p $(SCRUB_SLOTS_COPY)
+	@sed -f $(SCRUB_SLOTS_PROOF)/every_plan.sed $(SCRUB_SLOTS_RTL) > $(SCRUB_SLOTS_COPY)/evcat_quad_scheduler_every.v
+	@sed -f $(SCRUB_SLOTS_PROOF)/always_plan.sed $(SCRUB_SLOTS_RTL) > $(SCRUB_SLOTS_COPY)/evcat_quad_scheduler_always.v
+	@grep -q 'assign plan_go = admit | (read_phase != 3.d0);' $(SCRUB_SLOTS_COPY)/evcat_quad_scheduler_every.v \
+	  || { echo "FAIL  scrub_slots: the plan condition to widen was not found in $(SCRUB_SLOTS_RTL)"; exit 1; }
+	@grep -q "\.go *(1'b1)," $(SCRUB_SLOTS_COPY)/evcat_quad_scheduler_always.v \
+	  || { echo "FAIL  scrub_slots: the plan enable to tie was not found in $(SCRUB_SLOTS_RTL)"; exit 1; }
+	@SCRUB_SLOTS_COPY=$(SCRUB_SLOTS_COPY) sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/scrub_slots \
+	  $(SCRUB_SLOTS_PROOF)/scrub_slots.sby > $(FORMAL)/scrub_slots.log 2>&1; code=$$?; failed=0; \
+	  $(call formal_task,scrub_slots,schedule,PASS,a free slot on every bank in every frame (proved)); \
+	  $(call formal_task,scrub_slots,plan_every,PASS,the copy keeps that slot (proved)); \
+	  $(call formal_task,scrub_slots,changed,FAIL,the copy reads where the scheduler does not); \
+	  $(call formal_task,scrub_slots,plan_always,FAIL,a copy that plans in every cycle takes a frame's last slot); \
+	  [ $$code -eq 0 ] && [ $$failed -eq 0 ] \
+	    || { grep -E 'DONE|summary: .*(returned|failed)|ERROR' $(FORMAL)/scrub_slots.log | tail -20; exit 1; }

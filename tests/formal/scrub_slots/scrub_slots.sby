@@ -1,0 +1,49 @@
+# Bank scheduler: every bank leaves its scrubber a slot in every frame
+
+# schedule proves it for the scheduler, and plan_every for a copy that
+# plans reads in all of read cycles 1 to 7, which make writes to
+# $SCRUB_SLOTS_COPY. changed must find the copy reading where the scheduler
+# does not, after the surface is written at reset, and plan_always must
+# find a frame without a free slot in a copy that plans reads in every
+# cycle. plan_every takes about 27 minutes on one thread, hence the long
+# time-out.
+[tasks]
+schedule
+plan_every
+changed
+plan_always
+
+[options]
+schedule: mode prove
+plan_every: mode prove
+changed: mode prove
+changed: expect fail
+plan_always: mode prove
+plan_always: expect fail
+timeout 3600
+
+[engines]
+schedule: abc pdr
+plan_every: abc pdr
+changed: abc pdr
+plan_always: abc pdr
+
+[script]
+read_slang --ignore-assertions evcat_quad_reads.v evcat_quad_scrubber.v evcat_quad_scheduler.v evcat_quad_scheduler_every.v --top evcat_quad_scheduler --top evcat_quad_scheduler_every
+read_verilog -sv -formal evcat_scrub_slots_formal.sv
+schedule: chparam -set CHECK 0 evcat_scrub_slots_formal
+plan_every: chparam -set CHECK 1 evcat_scrub_slots_formal
+changed: chparam -set CHECK 2 evcat_scrub_slots_formal
+plan_always: chparam -set CHECK 1 evcat_scrub_slots_formal
+prep -top evcat_scrub_slots_formal
+flatten
+techmap t:$shiftx t:$bmux t:$demux
+setundef -anyseq
+
+[files]
+tests/formal/scrub_slots/evcat_scrub_slots_formal.sv
+rtl/quad/evcat_quad_reads.v
+rtl/quad/evcat_quad_scrubber.v
+rtl/quad/evcat_quad_scheduler.v
+~plan_always: evcat_quad_scheduler_every.v ${SCRUB_SLOTS_COPY}/evcat_quad_scheduler_every.v
+plan_always: evcat_quad_scheduler_every.v ${SCRUB_SLOTS_COPY}/evcat_quad_scheduler_always.v

@@ -1,18 +1,18 @@
 name,figure,value
 chip,bench_cycles_per_event,8
-chip,cell_area_um2,672914
-chip,core_area_um2,7.10704e+06
-chip,die_area_um2,1.14691e+07
+chip,cell_area_um2,610776
+chip,core_area_um2,5.98769e+06
+chip,die_area_um2,1.00344e+07
 chip,excepted_endpoints,374
 chip,exceptions,20
-chip,hold_slack_ns,0.034705
+chip,hold_slack_ns,0.078206
 chip,max_delays_ns,19.2
 chip,period_ns,6.4
-chip,power_mw,343.134
-chip,setup_slack_ns,0.23338
-chip,synth_cells,32745
-chip,timed_endpoints,34409
-chip,wire_length_um,2.36586e+06
+chip,power_mw,295.665
+chip,setup_slack_ns,0.14933
+chip,synth_cells,27310
+chip,timed_endpoints,32923
+chip,wire_length_um,2.25799e+06
 quad,bench_back_to_back_pairs,59
 quad,bench_corners,485
 quad,bench_cycles_per_event,8
@@ -34,16 +34,16 @@ quad,bench_test_mode_words,204
 quad,bench_words,2391
 quad,bench_words_lost_in_reset,24
 quad,bench_wrap_ticks,71700
-quad,cell_area_um2,641695
-quad,core_area_um2,1.3534e+06
-quad,die_area_um2,1.39675e+06
+quad,cell_area_um2,445624
+quad,core_area_um2,1.11155e+06
+quad,die_area_um2,1.15086e+06
 quad,excepted_endpoints,102
 quad,exceptions,11
-quad,hold_slack_ns,0.093512
+quad,hold_slack_ns,0.136444
 quad,max_delays_ns,19.2
 quad,period_ns,6.4
-quad,power_mw,73.019
-quad,setup_slack_ns,0.281416
-quad,synth_cells,34993
-quad,timed_endpoints,26216
-quad,wire_length_um,2.54301e+06
+quad,power_mw,61.6071
+quad,setup_slack_ns,0.130696
+quad,synth_cells,24108
+quad,timed_endpoints,17414
+quad,wire_length_um,2.02595e+06

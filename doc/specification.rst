@@ -94,9 +94,26 @@ The pad passes a rising edge in about 0.15 ns at the slow corner whatever its
 slope, but its falling delay grows by about 0.55 ns for each ns of input
 transition. The lane clocks capture on falling edges too, so the board's
 edge rate is part of their 3.5 ns insertion budget. With the model's edges
-the lane clocks have 2.0 ns of insertion at the slow corner. With 1.5 ns
-edges they would have about 2.6 ns, still within the limit, but the chip's
-timing was closed and signed off only at the model's edges.
+the lane clocks have 1.6 ns of insertion at the slow corner in release 1.1
+(run R11), and 2.2 ns with 1.5 ns edges.
+
+The chip is signed off at the model's edges. ``make board-edge`` times the
+same routed layout again with an ``sg13g2_buf_1`` at every input pad,
+which gives 1.5 ns rising and 1.2 ns falling edges at the slow corner. In
+release 1.1 every lane and host pin budget and every clock insertion and
+skew limit still holds then, and so does every path launched and captured
+on the same edge of ``core_clk``, whose pad delay is common to both ends
+and cancels. What the slower edge moves is a path launched on one edge of
+``core_clk`` and captured on the other, since the pad's falling delay grows
+with the input's slope and its rising delay hardly does. The one such path
+with little margin is the top scan segment's lockup latch into the scan
+input of the ``tx_clk_toggle`` reset synchronizer: +0.058 ns at the model's
+edges (0.31 ns falling at the ``core_clk`` pad), -0.136 ns with an
+``sg13g2_buf_2`` (0.59 ns falling) and -0.565 ns with an ``sg13g2_buf_1``.
+Setup therefore holds for falling edges at the ``core_clk`` pad of up to
+about 0.39 ns at the slow corner (between the two runs), which is the
+slowest edge at which every pin budget and setup holds. The lane, host and
+test inputs hold their budgets at 1.5 ns edges.
 
 Resets
 ~~~~~~

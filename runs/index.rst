@@ -174,3 +174,25 @@ clocks. A dash means the stage was not reached.
      - 0
      - 672,914
      - :doc:`r10-release`
+   * - R11
+     - d16e096
+     - quad
+     - release 1.1, sign-off from a clean checkout (make signoff): PASS
+     - +0.131
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 445,624
+     - :doc:`r11-release-1.1-closing`
+   * - R11
+     - d16e096
+     - chip
+     - release 1.1, sign-off from a clean checkout (make signoff): PASS
+     - +0.149
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 610,776
+     - :doc:`r11-release-1.1-closing`

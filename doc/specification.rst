@@ -259,7 +259,8 @@ track that the corner just ahead takes is known only as the first half is
 reduced, so each group of 16 keeps its best and its second key, and the
 second stands in where the best is that track. A record leaves the tracker
 seven cycles after its corner enters, one more than in release 1.0; the
-records and their order are unchanged. Release 1.0 keyed all 64 tracks at once into 512 key registers.
+records and their order are unchanged. Release 1.0 keyed all 64 tracks at
+once into 512 key registers.
 
 Records go into the 256 x 32 record queue, two words
 each. The serializer sends a record every 16 core cycles (102.4 ns), so the

@@ -2,9 +2,12 @@
 # that hold the placed design to its plan.
 
 # The sign-off runs and the formal proofs need only the sources and go side
-# by side with the flow (make -j6 ci); the proofs take about 22 minutes on
-# two threads. The checks of the built levels then run one at a time.
-CI_SOURCE_RUNS := mutants-quad mutants-chip coverage-quad coverage-chip formal
+# by side with the flow (make -j6 ci). The scrub-slot proof is left out
+# here: one of its tasks takes 17 to 27 minutes on one thread on a quiet
+# machine and ran past its hour beside the rest of CI. make formal and make
+# signoff run it. The checks of the built levels then run one at a time.
+CI_FORMAL := formal-host-rx-fifo formal-count-sync formal-lane-enable
+CI_SOURCE_RUNS := mutants-quad mutants-chip coverage-quad coverage-chip $(CI_FORMAL)
 CI_CHECKS := early-quad early-chip \
   check-floorplan-quad check-floorplan-chip check-floorplan-selftest \
   equiv-quad equiv-chip scan-noise-selftest

@@ -196,3 +196,25 @@ clocks. A dash means the stage was not reached.
      - 0
      - 610,776
      - :doc:`r11-release-1.1-closing`
+   * - R12
+     - a9ff640
+     - quad
+     - release 1.1, release run (--release) on R11's build: PASS
+     - +0.131
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 445,624
+     - :doc:`r12-release-1.1`
+   * - R12
+     - a9ff640
+     - chip
+     - release 1.1, release run (--release) on R11's build: PASS
+     - +0.149
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 610,776
+     - :doc:`r12-release-1.1`

@@ -111,7 +111,7 @@ load_ff = 10000.0
 figure = "bench_cycles_per_event"
 max = 8.0
 
-# Outline at RTL freeze: four strips and 30 um channels, the top region at 64%, core ring and pad ring (3,425.44 x 3,347.74 um).
+# Outline of release 1.1: four strips and 30 um channels, the top region at 64%, core ring and pad ring (3,215.20 x 3,120.94 um).
 [[goal]]
 figure = "die_area_um2"
-max = 11500000
+max = 10050000

@@ -55,7 +55,7 @@ max = 8.0
 figure = "bench_max_latency_cycles"
 max = 20
 
-# Outline at RTL freeze: the strip at 1:3.7 and 65% utilization of the synthesized cells with scan (2,253.12 x 619.92 um).
+# Outline of release 1.1: the strip at 1:3.7 and 65% utilization of the recovered cells with scan (2,043.36 x 563.22 um).
 [[goal]]
 figure = "die_area_um2"
-max = 1400000
+max = 1155000

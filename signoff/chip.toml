@@ -61,10 +61,11 @@ name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["func"]
 input_ns = [16.0, 16.0]
 
-# Board-side drivers of every input pad
+# Board-side drivers of every input pad: the slow sender, 1.5 to 2 ns edges
+# at the slow corner. make board-edge times the fast one on the same layout.
 [[timing.port]]
 name = ["*"]
-driver = "sg13g2_buf_4"
+driver = "sg13g2_buf_1"
 
 # The output pads drive the 10 pF board load that the limits give. Their
 # Liberty limits stop at 0.7 to 2.6 pF while their tables reach 30 pF.

@@ -14,12 +14,13 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Partition port budgets, from the mean clock arrival at the registers.
-# The lanes keep the chip's 3.0 to 7.0 ns window less 0.5 ns for the pads and
-# the wires to the partition edge; registered ports get 3.8 ns of the cycle.
+# The lanes take the chip's 3.0 to 7.0 ns window as it reaches the partition
+# through the pads with slow board edges (make lane-window); registered
+# ports get 3.8 ns of the cycle.
 [[timing.port]]
 name = ["lane_data*", "lane_frame"]
 modes = ["func"]
-input_ns = [2.5, 7.5]
+input_ns = [1.4, 8.6]
 both_edges = true
 driver = "sg13g2_buf_4"
 

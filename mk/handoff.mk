@@ -108,10 +108,11 @@ skew-report-selftest:
 	  else echo "FAIL  skew report did not fail on lane 1 alone"; grep -E '^(PASS|FAIL)' $$log; exit 1; fi
 
 # Second case of the board drive
-# Flat timing and the skew report again on the same layout, with 1.5 to
-# 2 ns edges at every input pad in place of the specified drive.
+# Flat timing in both modes, the lane window and the skew report again on
+# the same layout, with the fast sender's 0.5 ns edges at every input pad
+# in place of the slow sender of the sign-off case. Both cases must pass.
 BOARD_EDGE_SDC := constraints/chip/board_edge.sdc
-.PHONY: board-edge
+.PHONY: board-edge lane-window
 board-edge: scripts-views
 	@mkdir -p $(SCRIPTS_OUT)/board_edge
 	@$(PYTHON_EXE) scripts/handoff_manifest.py views $(HANDOFF_VIEWS)
@@ -119,7 +120,20 @@ board-edge: scripts-views
 	for mode in func shift; do for corner in slow fast; do \
 	  $(call flat_run,flat_timing,$$corner,$$mode,$(SCRIPTS_OUT)/board_edge/$${mode}_$$corner.log,$(SCRIPTS_VIEWS)); \
 	  [ $$status -eq 0 ] || failed=1; \
-	done; done; flat=$$failed; \
+	done; done; \
+	for corner in slow fast; do \
+	  CASE=fast-sender $(call flat_run,lane_window,$$corner,func,$(SCRIPTS_OUT)/board_edge/lane_window_$$corner.log,$(SCRIPTS_VIEWS)); \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; flat=$$failed; \
 	$(call skew_report_run,$(HANDOFF_VIEWS),$(SCRIPTS_OUT)/board_edge); \
 	[ $$flat -eq 0 ] || failed=1; \
 	echo "reports: $(SCRIPTS_OUT)/board_edge"; exit $$failed
+
+# Lane window of the sign-off case at both corners, against the
+# partition's lane budget
+lane-window: scripts-views
+	@mkdir -p $(SCRIPTS_OUT)/lane_window
+	@failed=0; for corner in slow fast; do \
+	  CASE=slow-sender $(call flat_run,lane_window,$$corner,func,$(SCRIPTS_OUT)/lane_window/$$corner.log,$(SCRIPTS_VIEWS)); \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; exit $$failed

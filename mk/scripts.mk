@@ -68,7 +68,7 @@ define flat_run
 	CORNER=$(2) MODE=$(3) VIEWS=$(5) REPORTS=$(dir $(4)) REPORT=$(dir $(4))port_skew_$(2).txt \
 	  $(PNR) scripts/$(1).tcl > $(4) 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|INFO)  |^(quad|chip): |^corner ' $(4); \
-	  grep -qE '^(clock skew|flat timing|port skew) .*: ' $(4) || { tail -20 $(4); status=1; }
+	  grep -qE '^(clock skew|flat timing|port skew|lane window) .*: ' $(4) || { tail -20 $(4); status=1; }
 endef
 
 .PHONY: clock-skew port-skew flat-timing
@@ -185,6 +185,20 @@ scripts-selftest: scripts-views
 	  if [ $$status -ne 0 ] && grep -q '^FAIL  input' $(SCRIPTS_SELFTEST)/missing.log; then \
 	    echo "PASS  flat sessions fail without their views: $$(grep '^FAIL  input' $(SCRIPTS_SELFTEST)/missing.log)"; \
 	  else echo "FAIL  a flat session ran without its views"; exit 1; fi
+
+	@# Pulse width: 3.3 ns asked of both phases of core_clk
+	@EXTRA_SDC=tests/cases/scripts/pulse_width_core.sdc $(call flat_run,flat_timing,slow,func,$(SCRIPTS_SELFTEST)/pulse_width.log,$(SCRIPTS_VIEWS)); \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  pulse width func slow .*against 3.300 ns' $(SCRIPTS_SELFTEST)/pulse_width.log; then \
+	    echo "PASS  pulse width failed on the 3.3 ns limit: $$(grep '^FAIL  pulse width' $(SCRIPTS_SELFTEST)/pulse_width.log)"; \
+	  else echo "FAIL  pulse width did not fail on the 3.3 ns limit"; grep -E '^(PASS|FAIL)' $(SCRIPTS_SELFTEST)/pulse_width.log; exit 1; fi
+
+	@# Lane window: the partition's lane budget of release 1.1, 2.5 to 7.5 ns
+	@sed 's/^input_ns = \[1.4, 8.6\]/input_ns = [2.5, 7.5]/' signoff/quad.toml > $(SCRIPTS_SELFTEST)/quad.toml
+	@! cmp -s signoff/quad.toml $(SCRIPTS_SELFTEST)/quad.toml || { echo "FAIL  lane window: the lane budget to narrow was not found"; exit 1; }
+	@QUAD_CONFIG=$(SCRIPTS_SELFTEST)/quad.toml CASE=slow-sender $(call flat_run,lane_window,slow,func,$(SCRIPTS_SELFTEST)/lane_window.log,$(SCRIPTS_VIEWS)); \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  lane window slow .*budget 2.5 to 7.5 ns' $(SCRIPTS_SELFTEST)/lane_window.log; then \
+	    echo "PASS  lane window failed on the narrow budget: $$(grep '^FAIL  lane window' $(SCRIPTS_SELFTEST)/lane_window.log)"; \
+	  else echo "FAIL  lane window did not fail on the narrow budget"; grep -E '^(PASS|FAIL)' $(SCRIPTS_SELFTEST)/lane_window.log; exit 1; fi
 
 	@# TopMetal2 spacing: two wide straps 4 um apart
 	@if $(PYTHON_EXE) scripts/tm2_spacing.py tests/cases/scripts/tm2_close_straps.txt > $(SCRIPTS_SELFTEST)/tm2.log 2>&1; then \

@@ -5,7 +5,7 @@
 
 OWN_CHECKS := check-floorplan-quad check-floorplan-chip check-floorplan-selftest \
   xprop-quad xprop-chip xprop-selftest equiv-quad equiv-chip \
-  scan-flush scan-noise scan-noise-selftest clock-skew port-skew flat-timing tm2-spacing ir-sum \
+  scan-flush scan-noise scan-noise-selftest clock-skew port-skew flat-timing lane-window board-edge tm2-spacing ir-sum \
   scripts-selftest skew-report-selftest formal
 
 # Eight jobs fit the chip's DRC decks in this machine's memory. A closing

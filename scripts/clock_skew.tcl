@@ -9,6 +9,7 @@ set clock_pins [clock_network_pins]
 set clock_state [expr {$tree ? "with the clock tree" : "estimate, no clock tree yet"}]
 if {$mode eq "func"} {
     clock_insertion $corner $clock_pins $clock_state
+    clock_duty $corner $clock_pins
 
     # Edge at each clock pad's input
     # The pad's delay grows with this edge, which the board model and any

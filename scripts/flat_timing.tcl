@@ -41,4 +41,21 @@ foreach {check delay} {setup max hold min} {
     close $file
 }
 
+# Minimum pulse width
+# The pads shorten each clock's low phase, so the Liberty pulse widths of
+# registers, latches and clock gates are checked on the flat clocks.
+sta::redirect_string_begin
+report_check_types -min_pulse_width -digits 3
+set text [sta::redirect_string_end]
+set item "pulse width $mode $corner"
+if {[regexp {\n(\S+) \((high|low)\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $text -> pin phase required actual slack verdict]} {
+    report [expr {$verdict eq "MET" && $slack >= 0}] $item \
+        [format "slack %.3f ns, %s phase %.3f ns against %.3f ns at %s" $slack $phase $actual $required $pin]
+} else {
+    report 0 $item "no pulse-width check in the timer's report"
+}
+set file [open $reports/pulse_width_${mode}_$corner.rpt w]
+puts $file $text
+close $file
+
 finish $check_name

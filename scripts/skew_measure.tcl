@@ -147,6 +147,69 @@ proc clock_insertion {corner clock_pins clock_state} {
     }
 }
 
+# Duty cycle at the registers
+# The input pads pass a rising edge faster than a falling one, and the gap
+# grows with the board's edge, so every clock reaches its registers with a
+# shorter low phase than at the pin. For each rising-edge register we take
+# the high phase from the latest rise to the earliest fall and the low
+# phase from the latest fall to the earliest next rise, as the pulse-width
+# check does, and report the range over the registers.
+proc clock_duty {corner clock_pins} {
+    global clock_limits
+    set edges [clock_edges]
+    set phases {}
+    foreach pin $clock_pins {
+        if {![get_property $pin is_register_clock]} continue
+        if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} continue
+        set arrivals {}
+        foreach vertex [$pin vertices] {
+            foreach transition {rise fall} {
+                foreach delay {min max} {
+                    set paths [$vertex path_iterator $transition $delay]
+                    while {[$paths has_next]} {
+                        set path [$paths next]
+                        if {[regexp {[\^v](?:min|max) (\S+) ([\^v]) \(clock} [$path tag] -> clock source_edge]
+                            && $source_edge eq [expr {$transition eq "rise" ? "^" : "v"}]} {
+                            dict set arrivals $clock $transition $delay [expr {[$path arrival] * 1e9}]
+                        }
+                    }
+                    $paths finish
+                }
+            }
+        }
+        dict for {clock times} $arrivals {
+            if {![dict exists $clock_limits $clock] || ![dict exists $edges $clock]} continue
+            if {[catch {
+                set rise_late [dict get $times rise max]
+                set rise_early [dict get $times rise min]
+                set fall_late [dict get $times fall max]
+                set fall_early [dict get $times fall min]
+            }]} continue
+            set period [get_property [get_clocks $clock] period]
+            set high [expr {$fall_early - $rise_late}]
+            set low [expr {$period - ($fall_late - $rise_early)}]
+            dict lappend phases $clock [list $high $low]
+        }
+    }
+    dict for {name limit} $clock_limits {
+        if {![dict exists $phases $name]} {
+            report 0 "$name duty $corner" "no register with both edges' arrivals"
+            continue
+        }
+        set period [get_property [get_clocks $name] period]
+        set highs [lmap entry [dict get $phases $name] { lindex $entry 0 }]
+        set lows [lmap entry [dict get $phases $name] { lindex $entry 1 }]
+        set high_min [tcl::mathfunc::min {*}$highs]
+        set high_max [tcl::mathfunc::max {*}$highs]
+        set low_min [tcl::mathfunc::min {*}$lows]
+        set low_max [tcl::mathfunc::max {*}$lows]
+        report info "$name duty $corner" \
+            [format "high %.3f to %.3f ns, low %.3f to %.3f ns of %.1f ns (%.0f%% to %.0f%% high), %d registers" \
+                $high_min $high_max $low_min $low_max $period [expr {100 * $high_min / $period}] \
+                [expr {100 * (1 - $low_min / $period)}] [llength $highs]]
+    }
+}
+
 # Sensor lanes
 # For every path from an input pin to a capture register we take the data
 # delay from the pin to the register's D and subtract the clock's delay from

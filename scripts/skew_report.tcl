@@ -27,7 +27,9 @@ if {!$tree} {
     finish $check_name
 }
 
-clock_insertion $corner [clock_network_pins] "with the clock tree"
+set clock_pins [clock_network_pins]
+clock_insertion $corner $clock_pins "with the clock tree"
+clock_duty $corner $clock_pins
 
 note "Lane inputs: data minus clock delay from the pin to the capture register, in ns"
 note ""

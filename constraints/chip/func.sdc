@@ -98,13 +98,17 @@ set_max_delay 12.8 -ignore_clock_latency -through [get_pins {u_quad*/scan_out[*]
     -to [get_clocks {host_clk lane_clk*}]
 
 # Lockup latches into scan data inputs
-# A lockup latch opens on the low phase and the register after it captures
-# on the next rising edge, so the path has only the low phase, which the
-# pads shorten with slow board edges. The kit's scan flops check setup on
-# SCD whatever SCE holds, but scan_en is 0 in this mode and SCD is never
-# captured: test=scan_noise and make scan-noise show the chains carry no
-# data here. Only these SCD pins are covered, and their hold stays timed.
-set_false_path -setup -through [get_pins -quiet scan_lockup_*/Q] -to [get_pins -quiet */SCD]
+# A lockup latch on core_clk opens on the low phase and the register after
+# it captures on the next rising edge of core_clk or a clock divided from
+# it, so the path has only the low phase, which the pads shorten with slow
+# board edges. The kit's scan flops check setup on SCD whatever SCE holds,
+# but scan_en is 0 in this mode and SCD is never captured: test=scan_noise
+# and make scan-noise show the chains carry no data here. Paths through a
+# lockup latch end only on the next scan flop's SCD, so only those pins
+# are covered. Their hold stays timed, and latches on host_clk keep the
+# crossing bounds below.
+set_false_path -setup -from [get_clocks core_clk] -through [get_pins -quiet scan_lockup_*/Q] \
+    -to [get_clocks {core_clk tx_clk2x tx_clk_toggle}]
 
 # Reset
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]

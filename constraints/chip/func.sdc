@@ -98,17 +98,48 @@ set_max_delay 12.8 -ignore_clock_latency -through [get_pins {u_quad*/scan_out[*]
     -to [get_clocks {host_clk lane_clk*}]
 
 # Lockup latches into scan data inputs
-# A lockup latch on core_clk opens on the low phase and the register after
-# it captures on the next rising edge of core_clk or a clock divided from
-# it, so the path has only the low phase, which the pads shorten with slow
-# board edges. The kit's scan flops check setup on SCD whatever SCE holds,
-# but scan_en is 0 in this mode and SCD is never captured: test=scan_noise
-# and make scan-noise show the chains carry no data here. Paths through a
-# lockup latch end only on the next scan flop's SCD, so only those pins
-# are covered. Their hold stays timed, and latches on host_clk keep the
+# Each lockup latch feeds the next scan flop's SCD, through hold buffers at
+# most. We collect the SCD pins where both the latch and the flop are on
+# core_clk or a clock divided from it; latches on host_clk keep the
 # crossing bounds below.
-set_false_path -setup -from [get_clocks core_clk] -through [get_pins -quiet scan_lockup_*/Q] \
-    -to [get_clocks {core_clk tx_clk2x tx_clk_toggle}]
+set core_clocks {core_clk tx_clk2x tx_clk_toggle}
+set lockup_scan_inputs {}
+foreach output [get_pins -quiet scan_lockup_*/Q] {
+    set latch [get_name [get_cells -of_objects $output]]
+    set clocks [lmap clock [get_property [get_pins $latch/GATE_N] clocks] { get_name $clock }]
+    if {![llength $clocks] || [llength [lmap clock $clocks { expr {$clock in $core_clocks ? [continue] : $clock} }]]} {
+        continue
+    }
+    set frontier [list $output]
+    while {[llength $frontier]} {
+        set next {}
+        foreach pin $frontier {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                set master [get_property $cell ref_name]
+                if {[string match */SCD [get_full_name $load]]} {
+                    set clocks [lmap clock [get_property [get_pins [get_name $cell]/CLK] clocks] { get_name $clock }]
+                    if {[llength $clocks] && ![llength [lmap clock $clocks { expr {$clock in $core_clocks ? [continue] : $clock} }]]} {
+                        lappend lockup_scan_inputs $load
+                    }
+                } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
+                    lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+                }
+            }
+        }
+        set frontier $next
+    }
+}
+
+if {[llength $lockup_scan_inputs]} {
+    # A lockup latch opens on the low phase and the flop after it captures
+    # on the next rising edge, so the path has only the low phase, which
+    # the pads shorten with slow board edges. The kit's scan flops check
+    # setup on SCD whatever SCE holds, but scan_en is 0 in this mode and
+    # SCD is never captured: test=scan_noise and make scan-noise show the
+    # chains carry no data here. Hold on these pins stays timed.
+    set_false_path -setup -to $lockup_scan_inputs
+}
 
 # Reset
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]

@@ -2,39 +2,68 @@
 
 MODEL_SRC := model/murphi
 MODEL_OUT := build/model
-MODEL_NAMES := surface packets
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
-MODEL_FAULTS_surface := 1 2 3 4 5 6 7 8 9 10
+
+# The surface model runs once for each column phase, and once on the
+# directed trace of faults 2 and 3 at phase 2, where the RTL hits it.
+MODEL_COLUMNS := 0 1 2 3
+MODEL_RUNS := $(foreach c,$(MODEL_COLUMNS),surface_column$(c)) surface_trace packets
+
+MODEL_FAULTS_surface_column2 := 1 2 3 4 5 6 7 8 9 10
+MODEL_FAULTS_surface_trace := 2 3
 MODEL_FAULTS_packets := 1 2 3 4 5
 
 .PHONY: model model-faults
 
-model: $(foreach m,$(MODEL_NAMES),$(MODEL_OUT)/$(m).log)
+model: $(foreach r,$(MODEL_RUNS),$(MODEL_OUT)/$(r).log)
 
 $(MODEL_OUT):
 	mkdir -p $@
 
-$(MODEL_OUT)/%.c: $(MODEL_SRC)/%.m | $(MODEL_OUT)
+# Each variant changes one constant line and must find it.
+$(MODEL_OUT)/surface_column%.m: $(MODEL_SRC)/surface.m | $(MODEL_OUT)
+	sed 's/^  COLUMN: 1;/  COLUMN: $*;/' $< > $@
+	grep -q '^  COLUMN: $*;' $@
+
+$(MODEL_OUT)/surface_trace.m: $(MODEL_SRC)/surface.m | $(MODEL_OUT)
+	sed -e 's/^  COLUMN: 1;/  COLUMN: 2;/' -e 's/^  TRACE: 0;/  TRACE: 1;/' $< > $@
+	grep -q '^  COLUMN: 2;' $@
+	grep -q '^  TRACE: 1;' $@
+
+$(MODEL_OUT)/packets.m: $(MODEL_SRC)/packets.m | $(MODEL_OUT)
+	cp $< $@
+
+$(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
 	rumur --threads $(MODEL_THREADS) --counterexample-trace diff --output $@ $<
 
 $(MODEL_OUT)/%.verifier: $(MODEL_OUT)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
-# The verifier exits non-zero on an error or a deadlock, and timeout on an overrun.
+# The verifier exits non-zero on an error, a deadlock or a cover that was
+# never hit, and timeout on an overrun.
 $(MODEL_OUT)/%.log: $(MODEL_OUT)/%.verifier
-	timeout $(MODEL_TIMEOUT) $< > $@.part 2>&1 || { grep -v Undefined $@.part | tail -60; exit 1; }
+	start=$$(date +%s); \
+	timeout $(MODEL_TIMEOUT) $< > $@.part 2>&1; code=$$?; \
+	echo "$*: exit $$code after $$(( $$(date +%s) - start )) s"; \
+	if [ $$code -ne 0 ]; then \
+	  [ $$code -ne 124 ] || echo "$*: no end within $(MODEL_TIMEOUT) s"; \
+	  grep -A2 'error trace for' $@.part; grep -v Undefined $@.part | tail -60; exit 1; \
+	fi
+	grep -q 'No error found' $@.part
 	grep -E 'No error found|states, ' $@.part
 	mv $@.part $@
 
-# Every fault variant must fail, to show that the checks can fail.
-MODEL_VARIANTS := $(foreach m,$(MODEL_NAMES),$(foreach f,$(MODEL_FAULTS_$(m)),$(m)_fault$(f)))
+# Every fault variant must fail, to show that the checks can fail. The
+# surface faults run at phase 2, because at phases 0 and 1 no read in cycle
+# 7 meets a write-back on its bank and fault 2 passes.
+MODEL_VARIANTS := $(foreach m,surface_column2 surface_trace packets,$(foreach f,$(MODEL_FAULTS_$(m)),$(m)_fault$(f)))
 
-model-faults: | $(MODEL_OUT)
+model-faults: $(MODEL_OUT)/surface_column2.m $(MODEL_OUT)/surface_trace.m $(MODEL_OUT)/packets.m
 	@set -e; for variant in $(MODEL_VARIANTS); do \
-	  model=$${variant%_fault*}; fault=$${variant#*_fault}; \
+	  model=$${variant%_fault*}; fault=$${variant##*_fault}; \
 	  base=$(MODEL_OUT)/$$variant; \
-	  sed 's/^  FAULT: 0;/  FAULT: '$$fault';/' $(MODEL_SRC)/$$model.m > $$base.m; \
+	  sed 's/^  FAULT: 0;/  FAULT: '$$fault';/' $(MODEL_OUT)/$$model.m > $$base.m; \
 	  grep -q "^  FAULT: $$fault;" $$base.m; \
 	  rumur --threads $(MODEL_THREADS) --counterexample-trace diff --output $$base.c $$base.m; \
 	  cc -O2 -mcx16 -o $$base.verifier $$base.c -lpthread; \

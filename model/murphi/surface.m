@@ -10,6 +10,11 @@ const
   --   10 window entry retired one cycle after its write-back
   FAULT: 0;
 
+  -- 1 replays the directed trace of faults 2 and 3 instead of every input:
+  -- frames repeat as none, an event on pixel 0 after a jump in time, then
+  -- an event on pixel 1, all on bank 0
+  TRACE: 0;
+
   BANKS: 4;
   DATA_BANKS: 2;
   ADDRS: 1;
@@ -26,7 +31,10 @@ const
   RETIRE: 18;
   PATCH_HOLD: 16;
   COLUMN: 1;
-  SCRUB_GAP: 2;
+
+  -- A scrubber read has its data in the register at the bank pins two
+  -- cycles later, so its write can follow four cycles after the read.
+  SCRUB_GAP: 4;
 
 type
   bank_t: 0 .. BANKS - 1;
@@ -91,8 +99,9 @@ var
   next_flight: flight_t;
   next_engine: engine_t;
   scrub: array [bank_t] of scrub_t;
-  watched: boolean;
-  scrub_seen: array [bank_t] of boolean;
+  watched: 0 .. 2;
+  scrub_seen: array [bank_t] of 0 .. 2;
+  script: 0 .. 2;
 
 -- surface geometry
 function bank_of_word(w: word_t): bank_t;
@@ -249,6 +258,14 @@ begin
     endif;
   endfor;
   return true;
+end;
+
+function seen_once_more(n: 0 .. 2): 0 .. 2;
+begin
+  if n = 2 then
+    return 2;
+  endif;
+  return n + 1;
 end;
 
 procedure claim(var owner: array [bank_t] of owner_t; b: bank_t; who: owner_t);
@@ -451,7 +468,7 @@ begin
         switch scrub[i].state
         case SCRUB_IDLE:
           claim(owner, i, BY_SCRUB);
-          scrub_seen[i] := true;
+          scrub_seen[i] := seen_once_more(scrub_seen[i]);
           if i < DATA_BANKS then
             w := word_of(i, scrub[i].addr);
             for j: lane_t do
@@ -464,7 +481,7 @@ begin
         case SCRUB_HOLD:
           if scrub[i].age >= SCRUB_GAP then
             claim(owner, i, BY_SCRUB);
-            scrub_seen[i] := true;
+            scrub_seen[i] := seen_once_more(scrub_seen[i]);
             if i < DATA_BANKS then
               w := word_of(i, scrub[i].addr);
               for j: lane_t do
@@ -565,20 +582,28 @@ begin
     endif;
   endfor;
 
-  -- scrubber progress, one access per bank in every whole ready frame
-  if frame_cycle = 7 then
+  -- scrubber progress, a read and a write per bank in every pair of whole
+  -- ready frames, counted from the first
+  if frame_cycle = 7 & watched = 2 then
     for i: bank_t do
-      if watched & !scrub_seen[i] then
-        error "scrubber found no slot on a bank for a whole frame";
+      if scrub_seen[i] < 2 then
+        error "scrubber found fewer than two slots on a bank in two whole frames";
       endif;
     endfor;
   endif;
   frame_cycle := (frame_cycle + 1) % 8;
   if frame_cycle = 0 then
-    watched := phase = READY;
-    for i: bank_t do
-      scrub_seen[i] := false;
-    endfor;
+    if phase != READY | watched = 2 then
+      watched := 0;
+    endif;
+    if phase = READY then
+      watched := watched + 1;
+    endif;
+    if watched != 2 then
+      for i: bank_t do
+        scrub_seen[i] := 0;
+      endfor;
+    endif;
   endif;
 end;
 
@@ -614,9 +639,18 @@ begin
     undefine scrub[b].age;
     undefine scrub[b].data;
     undefine scrub[b].dirty;
-    scrub_seen[b] := false;
+    scrub_seen[b] := 0;
   endfor;
-  watched := false;
+  watched := 0;
+  script := 0;
+end;
+
+-- The trace steps at the start of every ready frame.
+procedure step_script();
+begin
+  if TRACE != 0 & phase = READY & frame_cycle = 0 then
+    script := (script + 1) % 3;
+  endif;
 end;
 
 -- inputs
@@ -630,12 +664,12 @@ end;
 -- Lane reset: the decoder forgets the time, the scrubber drops its pending
 -- write, and admitted events run to completion.
 rule "lane reset"
-  phase != WAIT_TIME
+  TRACE = 0 & phase != WAIT_TIME
 ==>
 begin
   phase := WAIT_TIME;
   undefine init_addr;
-  watched := false;
+  watched := 0;
   for b: bank_t do
     scrub[b].state := SCRUB_IDLE;
     undefine scrub[b].age;
@@ -645,32 +679,35 @@ begin
 end;
 
 rule "cycle"
-  true
+  TRACE = 0 | phase != READY | frame_cycle != 0 | script = 0
 ==>
 begin
+  step_script();
   cycle(false, 0, false, false);
 end;
 
 ruleset target: pixel_t; jump: boolean; last_first: boolean do
   rule "cycle with admission"
     frame_cycle = 0 & (phase = READY | FAULT = 6)
+    & (TRACE = 0 | (script != 0 & target = script - 1 & jump = (script = 1) & !last_first))
   ==>
   begin
+    step_script();
     cycle(true, target, jump, last_first);
   end;
 end;
 
--- reachability of the colliding cases
+-- reachability of the colliding cases, not asked of the trace
 cover "forward into a patch"
-  exists f: flight_t do flight[f].live & flight[f].count <= FORWARD & flight[f].stale_held endexists;
+  TRACE != 0 | exists f: flight_t do flight[f].live & flight[f].count <= FORWARD & flight[f].stale_held endexists;
 cover "stale load in the cycle of the forward"
-  exists f: flight_t do flight[f].live & flight[f].count <= FORWARD & flight[f].stale_pending
+  TRACE != 0 | exists f: flight_t do flight[f].live & flight[f].count <= FORWARD & flight[f].stale_pending
     & flight[f].stale_load = FORWARD endexists;
 cover "write-back while the scrubber holds its word"
-  exists b: bank_t do scrub[b].state = SCRUB_HOLD & b < DATA_BANKS
+  TRACE != 0 | exists b: bank_t do scrub[b].state = SCRUB_HOLD & b < DATA_BANKS
     & exists j: lane_t do scrub[b].dirty[j] endexists endexists;
 cover "restamped pixel under an event's patch"
-  exists f: flight_t do flight[f].live & flight[f].count <= 7
+  TRACE != 0 | exists f: flight_t do flight[f].live & flight[f].count <= 7
     & exists p: pixel_t do surface[p].old & surface[p].version != 0 endexists endexists;
 cover "lane reset with an event in flight"
-  phase = WAIT_TIME & exists f: flight_t do flight[f].live & flight[f].count <= 15 endexists;
+  TRACE != 0 | phase = WAIT_TIME & exists f: flight_t do flight[f].live & flight[f].count <= 15 endexists;

@@ -210,7 +210,7 @@ module evcat_quad_scrub_tb;
         // scrubber will read in cycle 7 of the next empty frame.
         for (period = 0; period < PERIODS; period++) begin
             wait_frame(1);
-            show(18, 20);
+            show(16 + PHASE, 20);
             a2_addr = (scrub_pointer + offset) % 256;
             a2_x = offset_known ? address_x(a2_addr) : -1;
             if (a2_x < 0) begin

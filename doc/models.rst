@@ -9,8 +9,10 @@ FIFO that can be rolled back and reset from either side. Both are
 model-checked with Murphi before their RTL is written. The models live in
 ``model/murphi/`` and ``make model`` builds and runs them (rumur, then the
 C compiler with ``-O2 -mcx16``, four threads, five minutes at most each).
-``make model-faults`` runs every fault variant and passes only if each one
-fails a check.
+The surface model runs once for each column phase and once on a directed
+trace, and ``make model`` fails if any run finds an error, misses a cover
+or runs past its five minutes. ``make model-faults`` runs every fault
+variant and passes only if each one fails a check.
 
 Surface pipeline model
 ----------------------
@@ -51,13 +53,28 @@ scrubber, but no data. An interior patch that reads only the words the two
 circles and the 5 x 5 use puts 6, 5, 5 and 5 reads on its own bank and the
 next three (21 reads, for every column modulo 4). Each class keeps the
 fixed row slots of the scheduler, and an unused word leaves its slot empty.
-The model takes column phase 1 (x mod 4 = 1), where classes 0 to 3 read in
-cycles 1 to 5 and 7, 2 to 6, 2 to 6 and 2 to 6, and each event chooses
-whether the modeled word takes the first or the last read slot of its bank.
-The own bank's last read is in cycle 7 at every phase, and its load meets
-the forward in cycle 10. Time is abstracted to one bit per pixel:
-an event may arrive one age limit or more after the one before it, which
-makes every pixel stale relative to it.
+All events of a run have one column phase q = x mod 4, the constant
+``COLUMN``, and ``make model`` runs the model for q = 0, 1, 2 and 3 in
+turn. The phase decides which read slots each class leaves free. The
+table gives them as the RTL's read table has them for an interior event
+(the frame's cycle 0 belongs to the write-back on the bank that takes it):
+
+=====  ==========  ==========  ==========  ==========
+q      Class 0     Class 1     Class 2     Class 3
+=====  ==========  ==========  ==========  ==========
+0      6           1, 7        1, 7        2, 5
+1      6           1, 7        1, 7        1, 7
+2      2           1, 7        6, 7        1, 7
+3      2           3, 6        6, 7        1, 7
+=====  ==========  ==========  ==========  ==========
+
+Each event chooses whether the modeled word takes the first or the last
+read slot of its bank. The own bank's last read is in cycle 7 at every
+phase, and its load meets the forward in cycle 10.
+
+Time is abstracted to one bit per pixel: an event may arrive one age limit
+or more after the one before it, which makes every pixel stale relative to
+it.
 
 The checks are:
 
@@ -72,12 +89,14 @@ The checks are:
 - with no write pending, every pixel matches the reference
 - no patch is read before initialization, and no patch register set is
   reloaded before its engine is done with it
-- the scrubber makes at least one access on every bank in every whole
-  frame, also with every event on one bank
+- the scrubber makes at least two accesses on every bank in every pair of
+  whole ready frames, counted from the first, also with every event on one
+  bank
 
 The design passes all checks (table below). Because a pixel whose writes
 have all landed must equal the reference, the model resets its version
-to 0 at that point, which keeps the state space to about 14 million states.
+to 0 at that point, which keeps each phase's run to between 16 and 31
+million states.
 
 Decisions for the RTL
 ~~~~~~~~~~~~~~~~~~~~~
@@ -92,10 +111,16 @@ same bank the bank is busy in all 8 cycles, so the scrubber never gets it.
 Scrubber slot rule. Each bank has its own scrubber channel with its own
 address, and it keeps one word outstanding. It reads the word in any slot
 that no patch read and no write-back uses, and writes it back in such a slot
-at least two cycles after the read, so that the age compare works on
-registered read data. The next read follows the write. This gives one
-access per bank in every frame, so a word every two frames and a sweep of
-the 256 words of a bank in at most 4,096 cycles.
+four or more cycles after the read. The read data reaches the register at
+the bank pins two cycles after the read, the scrubber registers its age
+compare there, and the write is granted in the cycle after that. The next
+read can take the slot right after the write. This gives a read and a
+write on every bank in every two frames, so a word every two frames and a
+sweep of the 256 words of a bank in at most 4,096 cycles. It does not give
+an access in every frame. A read in cycle 7 followed by a frame whose only
+free slot on that bank is cycle 2 (the own bank of an event at phase 2 or
+3) leaves that frame without an access, and the write waits for the next
+frame. The model therefore checks for two accesses in every two frames.
 
 Masked write. A write-back that hits the scrubber's word on its bank, from
 the cycle after the scrubber's read up to its write, sets that pixel's bit,
@@ -137,11 +162,13 @@ corner test and the plane fit must therefore take every patch value by cycle
 Counterexamples and directed tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The design produced no counterexample. Each fault variant below fails, and
-its shortest trace is the directed test that the partition bench replays.
-Coordinates are quadrant coordinates, cycles count from the first
-admission, and AGE_LIMIT and FRESH_WINDOW keep their reset values unless
-stated.
+The design produced no counterexample. Each fault variant below fails at
+phase 2, and the last column gives the directed test that its trace leads
+to. At phases 0 and 1 fault 2 passes, because with every event at one of
+those phases no scrubber read in cycle 7 meets a write-back on its bank.
+The other faults fail at every phase. Coordinates are quadrant coordinates,
+cycles count from the first admission, and AGE_LIMIT and FRESH_WINDOW keep
+their reset values unless stated.
 
 =====  ================================  ============================================  ===============================================================
 Fault  Variant                           Check that fails                              Directed test
@@ -149,16 +176,16 @@ Fault  Variant                           Check that fails                       
 1      hazard forward off                patch value is not the surface after every    E0 at (10, 20) in cycle 0, E1 at (11, 20) in cycle 8 and E2 at
                                          earlier write                                 (10, 20) in cycle 16: E1 must see E0's timestamp at (10, 20)
                                                                                        and E2 must see it in its centre
-2      write-back not marked in the      scrubber overwrote a newer event pixel        after initialization, events at (8, 20), (9, 20), (10, 20) and
-       cycle after the scrubber read                                                   (11, 20) in turn, one every 8 cycles, for 8,192 cycles, then
-                                                                                       one event at (10, 21): every pixel of word 2 of row 20 must
-3      scrubber write not masked         scrubber overwrote a newer event pixel        hold the last timestamp written to it, never a restamp; the
-                                                                                       own bank (2) is free only in frame cycle 7, so the scrubber
-                                                                                       reads that word in cycle 7 and writes it one frame later,
-                                                                                       after a write-back
-4      all 27 words read                 scrubber found no slot on a bank for a        events at (10, 20) every 8 cycles for 8,192 cycles: every bank
-                                         whole frame                                   must see a scrubber access in every frame, and every word must
-                                                                                       be visited within 4,096 cycles
+2      write-back not marked in the      scrubber overwrote a newer event pixel        after initialization, frames repeat as none, A1 and A2, both
+       cycle after the scrubber read                                                   on bank 0 at column phase 2: A1 at (18, 20), A2 on the word
+                                                                                       that the bank's scrubber reads in cycle 7 of the next empty
+                                                                                       frame. A2 writes back in the next cycle, and its pixel must
+                                                                                       keep A2's timestamp through the scrubber's write in cycle 0
+                                                                                       of A2's next frame, never a restamp
+3      scrubber write not masked         scrubber overwrote a newer event pixel        as case 2
+4      all 27 words read                 scrubber found fewer than two slots on a      events at (10, 20) every 8 cycles for 8,192 cycles: every bank
+                                         bank in two whole frames                      must see a scrubber read and write in every two frames, and
+                                                                                       every word must be visited within 4,096 cycles
 5      age judged against a time ahead   restamped pixel is not stale                  AGE_LIMIT 100; TIME t, an event at (10, 20), then a VECTOR
        of the last admitted event                                                      of 12 events on row 21 (columns 4 to 15) followed at once by
                                                                                        TIME t + 200: all 12 events must see (10, 20) at age 0
@@ -177,11 +204,42 @@ Fault  Variant                           Check that fails                       
                                          earlier write
 =====  ================================  ============================================  ===============================================================
 
-Cases 2, 4 and 5 depend on where the scrubber is, which the bench cannot
-steer, so they are also RTL assertions: a masked write never includes a
-pixel written since the read, every bank sees a scrubber access in every
-frame, and the scrubber's reference time equals the last admitted
-timestamp.
+Cases 2 and 3 need a scrubber read in frame cycle 7 on a bank that takes a
+write-back in the next cycle 0. An event's own bank reads row +4 in cycle 7
+at every phase, so the read has to come in a frame in which no event reads
+that bank's class 0, and the empty frame gives it. With A1 and A2 at phase
+2 or 3 the scrubber of bank 0 settles into a read in cycle 7 of every empty
+frame. A2's write-back follows in cycle 0 of A1's frame, whose only free
+slot on bank 0 (cycle 2) comes too early for the write, so the write goes
+to cycle 0 of A2's frame, nine cycles after the read. At phases 0 and 1 no
+read in cycle 7 meets a write-back, as fault 2 passing there shows.
+
+The model runs this trace as its own run at phase 2 (``TRACE = 1``). There
+A1 comes one age limit after the event before it, so that A2's old value is
+stale when the scrubber reads it. The design passes, and faults 2 and 3
+fail with the scrubber writing over A2's pixel.
+
+The unit bench ``evcat_quad_scrub`` runs the trace on the RTL surface
+pipeline. A bench cannot wait for the scrubber's address to come round to
+A2's word by chance, so it reads that address when it shows A2 and puts A2
+on the word that the scrubber will read in cycle 7 of the next empty frame.
+Each A2 lands on a pixel that no event wrote before, so its old value is
+the stale initialization value. The bench records every bank write and
+fails when a scrubber write covers a pixel that an event wrote after the
+scrubber's read, when the scrubber has written over any pixel that an event
+wrote (time moves only 480 ticks in the run, so no event pixel turns
+stale), or when fewer than 100 of its 240 periods race on A2's pixel. On
+the RTL, 239 periods have a scrubber read in cycle 7 right before A2's
+write-back, 179 of them on A2's own word and stale pixel, and the bench
+passes. ``make unit-selftest`` runs it on two faults of the scrubber, a
+mark that starts only once the read data is back and a write without its
+mask, and each one fails it.
+
+Cases 4 and 5 depend on where the scrubber is as well, and no RTL
+assertion checks them. The formal proof of the scheduler's free slots
+(``make formal``) covers that every bank leaves its scrubber a slot in
+every frame, and the surface unit bench runs pixels just under the age
+limit while the decoder's time runs ahead of the events (case 5).
 
 What the surface model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,15 +247,18 @@ What the surface model leaves out
 The model has two data words and one address per bank, so the scrubber's
 address compare is only checked on the pixel within the word. Events write
 pixels on banks 0 and 1 only, and the bank map treats the other two the
-same way. Only column phase 1's read slots are modeled. The other phases
-move the free slots of classes 1 to 3 but not their number, and the own
-bank's last read stays in cycle 7. Patches at
-the quadrant edge read fewer words and only free more slots, so they are
-not modeled. Timestamps, polarity, the wrap and the corner and flow
-arithmetic are abstracted to versions and one stale bit, so the restamp
-value itself (time minus 16,384) is argued above, not checked. ENGINES = 1
-and 3 are not modeled. The lane FIFO, decoder and expander are reduced to
-the admission choice, and a lane reset is a single step.
+same way. Each run gives every event one column phase, so the four runs
+together cover the read slots of every phase, but no run has events of two
+phases in flight together (for example the write-back of an event at phase
+0 in the frame of one at phase 2). Patches at the quadrant edge read fewer
+words and only free more slots, so they are not modeled. The model's
+scrubber always spends its write slot, where the RTL skips the write of a
+word with no stale pixel and drops it when write-backs have taken every
+stale pixel out of the mask. Timestamps, polarity, the wrap and the corner
+and flow arithmetic are abstracted to versions and one stale bit, so the
+restamp value itself (time minus 16,384) is argued above, not checked.
+ENGINES = 1 and 3 are not modeled. The lane FIFO, decoder and expander are
+reduced to the admission choice, and a lane reset is a single step.
 
 Packet model
 ------------
@@ -347,13 +408,25 @@ file are not modeled.
 Runs
 ----
 
-=================  ===========  ============  ========  ==========================
-Model              States       Rules fired   Time      Result
-=================  ===========  ============  ========  ==========================
-surface            13,581,294   29,355,612    96 s      no error
-packets            9,348,512    26,764,384    66 s      no error, liveness holds
-=================  ===========  ============  ========  ==========================
+==============  ===========  ============  =======  ========================  ===========================================
+Run             States       Rules fired   Time     Result                    Leaves out
+==============  ===========  ============  =======  ========================  ===========================================
+surface, q = 0  31,227,084   68,989,080    195 s    no error                  events at phases 1 to 3
+surface, q = 1  15,855,384   34,416,816    99 s     no error                  events at phases 0, 2 and 3
+surface, q = 2  16,460,376   36,071,856    100 s    no error                  events at phases 0, 1 and 3
+surface, q = 3  25,547,202   56,969,988    165 s    no error                  events at phases 0 to 2
+surface, trace  448          456           0 s      no error                  every input but the trace, lane resets
+packets         9,348,512    26,764,384    59 s     no error, liveness holds  as listed for the packet model
+==============  ===========  ============  =======  ========================  ===========================================
+
+Every surface run also leaves out what is listed for the surface model
+above, and no run mixes phases. The progress check of these runs counts
+scrubber accesses in fixed pairs of frames. The same model with the check
+over every two frames in a row passed once at each phase, with 52.6, 22.7,
+22.7 and 30.1 million states in 308, 133, 121 and 166 s for q = 0 to 3.
+Phase 0 ran past the five-minute limit, so ``make model`` keeps the fixed
+pairs.
 
 Times are wall-clock with four threads on a shared machine, so they vary
 by about a third between runs. Every fault variant fails within a second,
-after at most 81,000 states.
+after at most about 100,000 states.

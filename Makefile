@@ -8,7 +8,7 @@ SHELL := /bin/bash
 QUAD_RTL = $(sort $(wildcard rtl/common/*.v rtl/quad/*.v))
 CHIP_RTL = $(sort $(wildcard rtl/common/*.v rtl/chip/*.v))
 
-LAYOUT_COMMON = layout/common/kit.tcl layout/common/scan.tcl
+LAYOUT_COMMON = layout/common/kit.tcl layout/common/vias.tcl layout/common/scan.tcl
 
 .PHONY: all quad chip FORCE
 all: quad chip

@@ -85,6 +85,8 @@ if {$level eq "chip"} {
 }
 read_db $database
 source $platform/setRC.tcl
+source layout/common/vias.tcl
+kit_via_resistance
 set spef $out/$level.spef
 set spefs [dict create slow $spef typ $spef fast $spef]
 if {$routed} {

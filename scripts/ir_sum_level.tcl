@@ -22,6 +22,8 @@ if {$level eq "chip"} {
 read_db $database
 read_sdc constraints/$level/func.sdc
 source $platform/setRC.tcl
+source layout/common/vias.tcl
+kit_via_resistance
 estimate_parasitics -placement
 
 # Every top strap is taken as a source, which suits a partition fed from

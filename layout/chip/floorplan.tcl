@@ -7,6 +7,7 @@ read_verilog $build/1_synth.v
 link_design evcat_chip
 read_sdc constraints/chip/func.sdc
 source $platform/setRC.tcl
+kit_via_resistance
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,4 +1,5 @@
 # Kit views and shared settings of every layout stage
+source layout/common/vias.tcl
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -85,9 +86,11 @@ proc open_stage {name {scenes slow} {tree 0}} {
         set_propagated_clock [all_clocks]
     }
     source $platform/setRC.tcl
+    kit_via_resistance
     set_dont_use $dont_use_cells
     set_opt_config -keep_port_buffers 1
 }
+
 
 # Electrical repair for both modes. scan_en and test_mode are constant in
 # the functional constraints, but sign-off holds their trees to the slew

@@ -48,6 +48,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$level/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+kit_via_resistance
 
 # Wiring, in the first session alone
 if {$mode eq "func" && $corner eq "slow"} {

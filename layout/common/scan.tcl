@@ -1,6 +1,7 @@
 # Scan flop swap, shared by both levels
 
-# Replaces every plain flop by its scan twin under the same name. SCE joins
+# Replaces every plain flop by its scan twin under the same name and in the
+# same placement group (a fence of the floorplan). SCE joins
 # the scan enable net, and SCD takes the flop's own D until the chains are
 # stitched by location after global placement, so the netlist stays
 # equivalent meanwhile.
@@ -29,6 +30,10 @@ proc swap_scan_flops {enable {plain_flops {}}} {
             }
         }
         set data [[$inst findITerm D] getNet]
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group addInst $scan
+        }
         odb::dbInst_destroy $inst
         $scan rename $name
         [$scan findITerm SCE] connect $enable

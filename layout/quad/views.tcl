@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_sdc constraints/quad/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+kit_via_resistance
 extract_for_corners $view_corner
 
 file mkdir $build/views

@@ -1,7 +1,5 @@
 // Proof harness of the bank scheduler's free slots, with two engines counting their phases
-module evcat_scrub_slots_formal #(
-    parameter CHECK = 0
-) (
+module evcat_scrub_slots_formal (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        lane_reset,
@@ -15,21 +13,16 @@ module evcat_scrub_slots_formal #(
     input  wire        now_time_valid,
     input  wire [255:0] bank_data,
     input  wire [3:0]  bank_data_valid,
-    input  wire [3:0]  bank_data_event
+    input  wire [3:0]  bank_data_event,
+    output wire [3:0]  schedule_dry,
+    output wire [3:0]  copy_dry,
+    output wire [3:0]  copy_differs,
+    output wire [7:0]  schedule_held,
+    output wire [7:0]  copy_held,
+    output wire        copy_admits_alike
 );
 
     localparam ENGINES = 2;
-
-    reg started = 1'b0;
-
-    always @(posedge clk) begin
-        started <= 1'b1;
-    end
-
-    always @(*) begin
-        if (!started)
-            assume (!rst_n);
-    end
 
     // Scheduler
     wire                 event_take;
@@ -213,40 +206,121 @@ module evcat_scrub_slots_formal #(
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
-            wire taken;
-            wire free_now;
-            reg  free_seen;
-            reg  dry;
+            evcat_scrub_slots_frame u_schedule_frames (
+                .clk          (clk),
+                .rst_n        (rst_n),
+                .frame        (frame),
+                .window_open  (window_open),
+                .surface_ready(surface_ready),
+                .lane_reset   (lane_reset),
+                .taken        (bank_event[b] | bank_polarity_enable[b]),
+                .dry          (schedule_dry[b])
+            );
 
-            // CHECK 0 judges the scheduler, 1 the copy
-            assign taken = (CHECK == 1) ? (copy_event[b] | copy_polarity_enable[b])
-                                        : (bank_event[b] | bank_polarity_enable[b]);
-            assign free_now = !taken || !surface_ready || lane_reset || !window_open;
+            evcat_scrub_slots_frame u_copy_frames (
+                .clk          (clk),
+                .rst_n        (rst_n),
+                .frame        (frame),
+                .window_open  (window_open),
+                .surface_ready(surface_ready),
+                .lane_reset   (lane_reset),
+                .taken        (copy_event[b] | copy_polarity_enable[b]),
+                .dry          (copy_dry[b])
+            );
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    free_seen <= 1'b0;
-                    dry <= 1'b0;
-                end else if (frame == 3'd7) begin
-                    free_seen <= 1'b0;
-                    if (!free_seen && !free_now)
-                        dry <= 1'b1;
-                end else begin
-                    free_seen <= free_seen | free_now;
-                end
-            end
-
-            always @(*) begin
-                if (rst_n && CHECK != 2)
-                    assert (!dry);
-            end
-
-            // CHECK 2: the copy reads where the scheduler does
-            always @(*) begin
-                if (rst_n && CHECK == 2)
-                    assert (copy_event[b] == bank_event[b]);
-            end
+            assign copy_differs[b] = (copy_event[b] != bank_event[b]);
         end
     endgenerate
+
+    // Read plan of each scheduler
+    // These invariants tie the scheduler's registers to the engines, so
+    // that k-induction closes within one frame instead of searching the
+    // states that no reset reaches. The hierarchical references name
+    // registers of the RTL and fail to elaborate if one is renamed.
+    evcat_read_plan_formal #(
+        .EVERY(0)
+    ) u_schedule_plan (
+        .frame         (frame),
+        .engine_phase  (engine_phase),
+        .engine_x      (engine_x),
+        .engine_y      (engine_y),
+        .own_frame     (u_scheduler.frame),
+        .turn          (u_scheduler.turn),
+        .input_valid   (u_scheduler.input_valid),
+        .input_x       (u_scheduler.input_x),
+        .input_y       (u_scheduler.input_y),
+        .first_read    (u_scheduler.first_read),
+        .read_phase    (u_scheduler.read_phase),
+        .read_x        (u_scheduler.read_x),
+        .read_y        (u_scheduler.read_y),
+        .plan_read     (u_scheduler.plan_read),
+        .held          (schedule_held)
+    );
+
+    evcat_read_plan_formal #(
+        .EVERY(1)
+    ) u_copy_plan (
+        .frame         (frame),
+        .engine_phase  (engine_phase),
+        .engine_x      (engine_x),
+        .engine_y      (engine_y),
+        .own_frame     (u_copy.frame),
+        .turn          (u_copy.turn),
+        .input_valid   (u_copy.input_valid),
+        .input_x       (u_copy.input_x),
+        .input_y       (u_copy.input_y),
+        .first_read    (u_copy.first_read),
+        .read_phase    (u_copy.read_phase),
+        .read_x        (u_copy.read_x),
+        .read_y        (u_copy.read_y),
+        .plan_read     (u_copy.plan_read),
+        .held          (copy_held)
+    );
+
+    // The copy differs only in its plan enable, so its admission state is
+    // the scheduler's. The input register has no reset and is compared
+    // only while it holds an event.
+    assign copy_admits_alike = (u_copy.input_valid == u_scheduler.input_valid)
+                             & (!u_scheduler.input_valid | ((u_copy.input_x == u_scheduler.input_x)
+                                                          & (u_copy.input_y == u_scheduler.input_y)
+                                                          & (u_copy.first_read == u_scheduler.first_read)))
+                             & (u_copy.surface == u_scheduler.surface)
+                             & (u_copy.init_addr == u_scheduler.init_addr)
+                             & (u_copy.turn == u_scheduler.turn)
+                             & (u_copy.read_phase == u_scheduler.read_phase)
+                             & (u_copy.read_x == u_scheduler.read_x)
+                             & (u_copy.read_y == u_scheduler.read_y);
+
+endmodule
+
+// One bank's frames: set for good once a frame leaves no slot free
+module evcat_scrub_slots_frame (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire [2:0] frame,
+    input  wire       window_open,
+    input  wire       surface_ready,
+    input  wire       lane_reset,
+    input  wire       taken,
+    output reg        dry
+);
+
+    wire free_now;
+    reg  free_seen;
+
+    assign free_now = !taken || !surface_ready || lane_reset || !window_open;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_seen <= 1'b0;
+            dry <= 1'b0;
+        end else if (frame == 3'd7) begin
+            free_seen <= 1'b0;
+            if (!free_seen && !free_now)
+                dry <= 1'b1;
+        end else begin
+            free_seen <= free_seen | free_now;
+        end
+    end
 
 endmodule

@@ -7,9 +7,11 @@ HOST_RX_PROOF := tests/formal/host_rx_fifo
 HOST_RX_MUTANT := $(FORMAL)/host_rx_fifo_mutant
 HOST_RX_LINE := rtl/chip/evcat_host_rx_line.v
 
-.PHONY: formal formal-host-rx-fifo formal-count-sync formal-lane-enable formal-scrub-slots
+.PHONY: formal formal-host-rx-fifo formal-count-sync formal-lane-enable formal-scrub-slots \
+  formal-plan-repeat
 
-formal: formal-host-rx-fifo formal-count-sync formal-lane-enable formal-scrub-slots
+formal: formal-host-rx-fifo formal-count-sync formal-lane-enable formal-scrub-slots \
+  formal-plan-repeat
 
 # One task's ending against the one expected
 # A task expected to fail must also show the assertion that broke. Leaves
@@ -17,7 +19,7 @@ formal: formal-host-rx-fifo formal-count-sync formal-lane-enable formal-scrub-sl
 # $(call formal_task,PROOF,TASK,EXPECTED,TEXT)
 define formal_task
 status=$$(cut -d' ' -f1 $(FORMAL)/$(1)_$(2)/status 2>/dev/null); \
-trace=$$(grep -o 'failed assertion .* step [0-9]*' $(FORMAL)/$(1)_$(2)/logfile.txt 2>/dev/null | head -1); \
+trace=$$(grep -oE 'failed assertion .* steps? [0-9]+' $(FORMAL)/$(1)_$(2)/logfile.txt 2>/dev/null | head -1); \
 if [ "$$status" = $(3) ] && { [ $(3) = PASS ] || [ -n "$$trace" ]; }; then \
   echo "PASS  $(1) $(2): $(4)$${trace:+ at step $${trace##* }}"; \
 else \
@@ -115,3 +117,37 @@ formal-scrub-slots:
 	  $(call formal_task,scrub_slots,plan_always,FAIL,a copy that plans in every cycle takes a frame's last slot); \
 	  [ $$code -eq 0 ] && [ $$failed -eq 0 ] \
 	    || { grep -E 'DONE|summary: .*(returned|failed)|ERROR' $(FORMAL)/scrub_slots.log | tail -20; exit 1; }
+
+# Repeated cycle-1 reads
+# The copy of the scheduler whose plan also runs in read cycles 6 and 7
+# reads the event's cycle-1 words again in the next frame. Beside the
+# surface pipeline, on the same inputs and surface words, it must leave
+# every patch register as the pipeline has it, and a second copy whose
+# repeated read keeps its own address must change one. make writes the
+# copies, and for the second check both schedulers initialize four words.
+PLAN_REPEAT_PROOF := tests/formal/plan_repeat
+PLAN_REPEAT_COPY := $(FORMAL)/plan_repeat_copy
+PLAN_REPEAT_RTL := rtl/quad/evcat_quad_scheduler.v
+
+formal-plan-repeat:
+	@mkdir -p $(PLAN_REPEAT_COPY)
+	@sed -f $(SCRUB_SLOTS_PROOF)/every_plan.sed $(PLAN_REPEAT_RTL) > $(PLAN_REPEAT_COPY)/evcat_quad_scheduler_every.v
+	@sed -f $(SCRUB_SLOTS_PROOF)/every_plan.sed -f $(PLAN_REPEAT_PROOF)/own_address.sed -f $(PLAN_REPEAT_PROOF)/short_init.sed \
+	  $(PLAN_REPEAT_RTL) > $(PLAN_REPEAT_COPY)/evcat_quad_scheduler_own.v
+	@sed -f $(PLAN_REPEAT_PROOF)/short_init.sed $(PLAN_REPEAT_RTL) > $(PLAN_REPEAT_COPY)/evcat_quad_scheduler_short.v
+	@sed -f $(PLAN_REPEAT_PROOF)/every_surface.sed rtl/quad/evcat_quad_surface.v > $(PLAN_REPEAT_COPY)/evcat_quad_surface_every.v
+	@grep -q 'assign plan_go = admit | (read_phase != 3.d0);' $(PLAN_REPEAT_COPY)/evcat_quad_scheduler_every.v \
+	  || { echo "FAIL  plan_repeat: the plan condition to widen was not found in $(PLAN_REPEAT_RTL)"; exit 1; }
+	@grep -q '(admit & ~plan_read\[b\]) ? first_addr' $(PLAN_REPEAT_COPY)/evcat_quad_scheduler_own.v \
+	  || { echo "FAIL  plan_repeat: the read address select was not found in $(PLAN_REPEAT_RTL)"; exit 1; }
+	@grep -q "init_addr == 8'd3)" $(PLAN_REPEAT_COPY)/evcat_quad_scheduler_own.v \
+	  && grep -q "init_addr == 8'd3)" $(PLAN_REPEAT_COPY)/evcat_quad_scheduler_short.v \
+	  || { echo "FAIL  plan_repeat: the initialization length was not found in $(PLAN_REPEAT_RTL)"; exit 1; }
+	@grep -q '^    evcat_quad_scheduler_every #(' $(PLAN_REPEAT_COPY)/evcat_quad_surface_every.v \
+	  || { echo "FAIL  plan_repeat: the scheduler instance was not found in rtl/quad/evcat_quad_surface.v"; exit 1; }
+	@PLAN_REPEAT_COPY=$(PLAN_REPEAT_COPY) sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/plan_repeat \
+	  $(PLAN_REPEAT_PROOF)/plan_repeat.sby > $(FORMAL)/plan_repeat.log 2>&1; code=$$?; failed=0; \
+	  $(call formal_task,plan_repeat,repeat,PASS,the repeated reads leave every patch register as it is (proved)); \
+	  $(call formal_task,plan_repeat,own_address,FAIL,a repeated read at its own address changes a patch register); \
+	  [ $$code -eq 0 ] && [ $$failed -eq 0 ] \
+	    || { grep -E 'DONE|summary: .*(returned|failed)|ERROR' $(FORMAL)/plan_repeat.log | tail -20; exit 1; }

@@ -2,11 +2,10 @@
 # that hold the placed design to its plan.
 
 # The sign-off runs and the formal proofs need only the sources and go side
-# by side with the flow (make -j6 ci). The scrub-slot proof is left out
-# here: one of its tasks takes 17 to 27 minutes on one thread on a quiet
-# machine and ran past its hour beside the rest of CI. make formal and make
-# signoff run it. The checks of the built levels then run one at a time.
-CI_FORMAL := formal-host-rx-fifo formal-count-sync formal-lane-enable
+# by side with the flow (make -j6 ci). The checks of the built levels then
+# run one at a time.
+CI_FORMAL := formal-host-rx-fifo formal-count-sync formal-lane-enable formal-scrub-slots \
+  formal-plan-repeat
 CI_SOURCE_RUNS := mutants-quad mutants-chip coverage-quad coverage-chip $(CI_FORMAL)
 CI_CHECKS := early-quad early-chip \
   check-floorplan-quad check-floorplan-chip check-floorplan-selftest \

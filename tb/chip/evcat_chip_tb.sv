@@ -1346,6 +1346,24 @@ module evcat_chip_tb;
     for (int n = 0; n < 4; n++)
       check_register(ADDR_PARTITION + 16'(16 * n + REG_STATUS));
     check_counters();
+
+    // rst_n late in a break, released with rx_frame still high for about 40
+    // cycles. The break detector starts again at the release, so the rest
+    // of the line is a short frame and counts as HEADER.
+    fork
+      host_break(BREAK_CYCLES + 60, 0);
+      begin
+        #((BREAK_CYCLES + 10) * HOST_PERIOD);
+        assert_reset();
+        #(RESET_NS);
+        release_reset();
+      end
+    join
+    receiver.reset();
+    registers.count_malformed(CAUSE_HEADER);
+    host_write(ADDR_SCRATCH + 3, 32'hC0DE_0200);
+    check_register(ADDR_SCRATCH + 3);
+    check_counters();
   endtask
 
   task automatic run_scan_noise();

@@ -319,4 +319,82 @@
     $display("track search: %0d tracks used, %0d matched, %0d replaced", tracker.used(), tracker.match_count,
              tracker.replacements);
     check_counters();
+    run_edge_tracks();
+  endtask
+
+  // Tracks moved across a partition edge
+  // A corner moves an edge track 11 pixels into its own partition while a
+  // corner of the neighbouring partition, in the same frame, lands 11 pixels
+  // from the track's old place and 22 from its new one. Whichever reaches
+  // the tracker first, the second must not match the track's stale key. Each
+  // round starts from rst_n with 16 tracks a round inside the quadrants, so
+  // that its 16 edge tracks take the next 16 numbers, and the four rounds
+  // give every track number an edge track. TRACK_RADIUS is 12, so the
+  // corners keep 4 pixels from every edge of their quadrant.
+  int edge_track_x[16] = '{58, 58, 58, 58, 58, 58, 58, 58, 58, 58, 4, 17, 30, 82, 95, 108};
+  int edge_track_y[16] = '{4, 17, 30, 43, 56, 69, 82, 95, 108, 121, 58, 58, 58, 58, 58, 58};
+
+  task automatic chip_corner(int column, int row);
+    int n;
+    n = column / 64 + 2 * (row / 64);
+    lane_time_advance(n, TRACK_STEP);
+    lane_corner(n, column % 64, row % 64, 0, 1);
+    lane_idle(n, CORNER_IDLE);
+  endtask
+
+  task automatic run_edge_tracks();
+    int tracks;
+    int matched;
+    int replaced;
+
+    for (int round = 0; round < 4; round++) begin
+      chip_reset();
+      host_write(ADDR_ALL_PARTITIONS + REG_FRESH_WINDOW, 32'd100);
+      host_write(ADDR_TRACK_RADIUS, 32'd3);
+      for (int n = 0; n < 4; n++) begin
+        lane_time[n] = 6000 + 50 * n;
+        lane_time_advance(n, 0);
+      end
+
+      // Inner tracks, 10 pixels apart and at least 13 from every edge track
+      for (int i = 0; i < 16 * round; i++) begin
+        int n;
+        int k;
+        n = i % 4;
+        k = i / 4;
+        chip_corner(64 * (n % 2) + ((n % 2 == 0) ? 4 : 29) + 10 * (k % 4),
+                    64 * (n / 2) + ((n / 2 == 0) ? 4 : 29) + 10 * (k / 4));
+      end
+      settle();
+      host_write(ADDR_TRACK_RADIUS, 32'd12);
+      foreach (edge_track_x[s])
+        chip_corner(edge_track_x[s], edge_track_y[s]);
+      settle();
+
+      // The move and the neighbour's corner, one pair at a time
+      tracks = tracker.used();
+      matched = tracker.match_count;
+      replaced = tracker.replacements;
+      foreach (edge_track_x[s]) begin
+        if (edge_track_x[s] == 58) begin
+          chip_corner(47, edge_track_y[s]);
+          chip_corner(69, edge_track_y[s]);
+        end else begin
+          chip_corner(edge_track_x[s], 47);
+          chip_corner(edge_track_x[s], 69);
+        end
+        while (!lanes_idle())
+          #100;
+        #400;
+      end
+      settle();
+      checks++;
+      if (tracks != 16 * round + 16 || tracker.used() + tracker.replacements - replaced != tracks + 16
+          || tracker.match_count - matched != 16)
+        fail($sformatf("edge tracks, round %0d: %0d tracks before the moves, %0d after, %0d replaced, %0d matched",
+                       round, tracks, tracker.used(), tracker.replacements - replaced,
+                       tracker.match_count - matched));
+    end
+    $display("edge tracks: %0d tracks used, %0d matched", tracker.used(), tracker.match_count);
+    check_counters();
   endtask

@@ -17,7 +17,7 @@
     "inc": ["tb/chip"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=packets", "+test=break", "+test=tracks", "+test=queue", "+test=resets", "+test=scan_noise", "+test=counters +watchdog_ns=2000000", "+test=test_mode", "+test=track_search +watchdog_ns=1000000"]
+    "plusargs": ["+test=workload", "+test=packets", "+test=break", "+test=tracks", "+test=queue", "+test=resets", "+test=scan_noise", "+test=counters +watchdog_ns=2000000", "+test=test_mode", "+test=track_search +watchdog_ns=2000000"]
   },
   "spec": "doc/specification.rst",
   "model": "model/evcat_chip_model_pkg.sv",

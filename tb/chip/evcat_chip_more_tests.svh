@@ -397,4 +397,66 @@
     end
     $display("edge tracks: %0d tracks used, %0d matched", tracker.used(), tracker.match_count);
     check_counters();
+    for (int offset = -2; offset <= 2; offset++)
+      run_edge_seconds(offset);
+  endtask
+
+  // A group's second across a partition edge
+  // Group g of four key units holds tracks 4g to 4g + 3 on row y: track
+  // 4g + 2 on the edge at (58, y), 4g + 1 at (81, y), 4g + 3 at (35, y)
+  // and 4g far to the west. Corners at (47, y) and (69, y) come in the same
+  // frame, each 11 pixels from the edge track. The first takes it, and for
+  // the second the edge track is still the best key of its group, so the
+  // group's second must stand in: 4g + 1 at 12 pixels from (69, y), or
+  // 4g + 3 from (47, y). The eight rows cover the groups of the first half.
+  // Whether a pair meets in one frame depends on the phases of the two
+  // lanes, so the whole set runs five times, with the east lane from two
+  // lane cycles ahead of the west one to two behind it.
+  int second_rows[8] = '{4, 17, 30, 43, 56, 69, 82, 95};
+
+  task automatic add_track(int column, int row);
+    chip_corner(column, row);
+    while (!lanes_idle())
+      #100;
+    #1500;
+  endtask
+
+  task automatic run_edge_seconds(int offset);
+    int matched;
+
+    chip_reset();
+    host_write(ADDR_ALL_PARTITIONS + REG_FRESH_WINDOW, 32'd100);
+    host_write(ADDR_TRACK_RADIUS, 32'd3);
+    for (int n = 0; n < 4; n++) begin
+      lane_time[n] = 9000 + 50 * n;
+      lane_time_advance(n, 0);
+    end
+    foreach (second_rows[g]) begin
+      add_track(8, second_rows[g]);
+      add_track(81, second_rows[g]);
+      add_track(58, second_rows[g]);
+      add_track(35, second_rows[g]);
+    end
+    settle();
+    host_write(ADDR_TRACK_RADIUS, 32'd12);
+
+    matched = tracker.match_count;
+    foreach (second_rows[g]) begin
+      if (offset < 0)
+        lane_idle(2 * (second_rows[g] / 64), -offset);
+      if (offset > 0)
+        lane_idle(1 + 2 * (second_rows[g] / 64), offset);
+      chip_corner(47, second_rows[g]);
+      chip_corner(69, second_rows[g]);
+      while (!lanes_idle())
+        #100;
+      #400;
+    end
+    settle();
+    checks++;
+    if (tracker.used() != 32 || tracker.match_count - matched != 16)
+      fail($sformatf("group seconds: %0d tracks used, %0d matched of 16", tracker.used(),
+                     tracker.match_count - matched));
+    $display("group seconds: %0d tracks used, %0d matched", tracker.used(), tracker.match_count - matched);
+    check_counters();
   endtask

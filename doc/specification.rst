@@ -236,6 +236,26 @@ cycle 18 of the event that it holds. The plane sums are formed in the
 compute stages from the finished patch. A sum built up as words arrive
 would count a forwarded pixel twice.
 
+Engine clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each engine runs on its own gated copy of ``core_clk``. The gate is enabled
+in the cycle in which an event is admitted to that engine and in every
+cycle in which the engine holds an event, and the gate cell samples its
+enable while the clock is low. The gated clock of an engine therefore rises
+at exactly the core clock edges that end cycles 0 to 16 of each of its
+events, 17 edges an event, and at no other edge while ``scan_en`` is 0. An
+engine that holds no event sees no edge at all. At full rate an engine is
+given its next event in cycle 16 of the one before, and the last edge of
+one event is the first of the next, so its clock then runs without a gap.
+While ``scan_en`` is 1 the gate is open on every edge.
+
+No port of the partition shows the gate, since an extra edge leaves an
+idle engine's phase at 0 and its next event loads every register that its
+result reads. The rule is therefore checked where the gated clock can be
+seen, in the engine unit testbench, which counts the edges of each engine's
+clock in every cycle.
+
 Top datapath
 ------------
 

@@ -95,13 +95,15 @@ $(UNIT_TARGETS): unit-%:
 # Self-test
 # Each fault goes into a copy of one RTL file, and the bench above it must
 # fail: the lane capture with its two nibbles of a byte swapped on its
-# checks, and a tracker that never takes a corner on its watchdog. The
-# failing bench listed as a miss must then pass as a MISS, and the bench on
-# the good RTL listed as a miss must fail.
+# checks, a tracker that never takes a corner on its watchdog, and the
+# engine clock gate held open on the gating check. The failing bench listed
+# as a miss must then pass as a MISS, and the bench on the good RTL listed
+# as a miss must fail.
 UNIT_SELFTEST := $(UNIT)/selftest
 
 UNIT_FAULT_nibble_swap := s/first_byte <= {rise_data, fall_data}/first_byte <= {fall_data, rise_data}/
 UNIT_FAULT_tracker_stall := s/assign ready = ~phase;/assign ready = 1'b0;/
+UNIT_FAULT_gate_open := s/\.enable     (admit | busy),/.enable     (1'b1),/
 
 # $(call unit_fault,NAME,RTL_FILE,BENCH,EXPECTED)
 define unit_fault
@@ -125,6 +127,7 @@ unit-selftest:
 	@: > $(UNIT_SELFTEST)/no_misses.txt
 	$(call unit_fault,nibble_swap,rtl/quad/evcat_lane_capture.v,evcat_lane_capture,BENCH FAIL: [0-9]+ errors)
 	$(call unit_fault,tracker_stall,rtl/chip/evcat_tracker.v,evcat_tracker,BENCH FAIL: watchdog)
+	$(call unit_fault,gate_open,rtl/quad/evcat_quad_engine.v,evcat_quad_engine,BENCH FAIL: [0-9]+ errors)
 
 	@# Misses list
 	@echo "evcat_lane_capture  nibble order" > $(UNIT_SELFTEST)/misses.txt

@@ -161,6 +161,56 @@ module evcat_quad_engine_tb;
         end
     end
 
+    // Engine clock gating
+    // Events go to the engines in turn from rst_n, and the admission strobe
+    // rises at the edge that ends cycle 0, so the bench opens an engine's
+    // window of 17 edges as it sees the strobe. Each rising core_clk edge is
+    // judged on the falling edge after it, once the gated edge has settled.
+    int gate_admissions = 0;
+
+    always @(negedge clk)
+        if (rst_n && evt_admit)
+            gate_admissions <= gate_admissions + 1;
+
+    for (genvar e = 0; e < ENGINES; e++) begin : g_gate
+        int unsigned edges = 0;
+        int unsigned edges_judged = 0;
+        int          window = 0;
+        int          events = 0;
+        int          idle_cycles = 0;
+        int          misses = 0;
+
+        always @(posedge dut.g_engine[e].u_engine.engine_clk)
+            if (rst_n)
+                edges <= edges + 1;
+
+        always @(negedge clk) begin
+            if (rst_n) begin
+                if (evt_admit && gate_admissions % ENGINES == e) begin
+                    window = 17;
+                    events++;
+                end
+                if (window == 0)
+                    idle_cycles++;
+                if (edges - edges_judged != ((window > 0) ? 1 : 0)) begin
+                    misses++;
+                    if (misses <= 4)
+                        fail($sformatf("engine %0d clock: %0d edges in cycle %0d, %0s", e, edges - edges_judged,
+                                       cycle, (window > 0) ? "expected one while it holds an event" : "expected none while idle"));
+                    else
+                        errors++;
+                end
+                edges_judged = edges;
+                if (window > 0)
+                    window--;
+            end
+        end
+
+        final
+            $display("engine %0d clock: %0d edges for %0d events, %0d idle cycles, %0d misses", e, edges, events,
+                     idle_cycles, misses);
+    end
+
     // admissions and results
     always @(posedge clk) begin
         if (evt_admit) begin

@@ -218,3 +218,25 @@ clocks. A dash means the stage was not reached.
      - 0
      - 610,776
      - :doc:`r12-release-1.1`
+   * - R13
+     - 7b1751c
+     - quad
+     - design, bench and mutants only: 27 of 30 (13 proved equivalent)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r13-mutant-survivors`
+   * - R13
+     - 903bbcb
+     - chip
+     - design, bench and mutants only: 30 of 30
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r13-mutant-survivors`

@@ -1,0 +1,98 @@
+R13: mutant survivors and the partition's clock-gate mutant
+============================================================
+
+A clean run of the partition on the RTL and benches of R11 had mutant 13
+survive (engine 1's clock gate enable stuck at 1 at the gate cell), where
+R11 had proved it equivalent, and the draw fell from 27 to 26 of 30, on
+the bar. We looked for the cause, then gave the level benches cases for the
+survivors that they can reach. Every run here is ``signoff run ... --only
+design,bench,mutants -j 4``, with nothing else of the flow: the first two
+partition runs at commit 986498d (R11's RTL and benches), the third at
+7b1751c and the chip's at 903bbcb, with the new bench cases.
+
+Cause of the flip
+-----------------
+
+Mutant 13 changes no port. Its bench runs pass in every run with the same
+figures, because they start from the same seed, and its verdict rests
+entirely on the proof that sign-off makes for a mutant that no run catches.
+That proof (a PDR run, plain and strict) reaches the same invariant in
+every run, line for line, and only its time moves:
+
+==============================  =====================  =====================  ==============
+Run                             Proof (s, ABC's time)  Strict proof (s)       Mutants check
+==============================  =====================  =====================  ==============
+pre-release run of 1.1          7.99                   7.82                   330 s
+R11                             8.97                   10.48                  286 s
+R12 (release, loaded machine)   7.97                   7.77                   566 s
+R13, first partition run        6.67                   6.82                   100 s
+R13, second partition run       7.16                   6.96                   104 s
+R13, third partition run       7.42                   8.56                   107 s
+==============================  =====================  =====================  ==============
+
+Every proof runs under a limit of 13 s of CPU time, and a mutant whose
+proof is cut off stays a survivor. R11's strict proof used 10.5 s of it,
+so a slower share of the machine is enough to leave 13 undecided. The same
+strict proof, repeated by hand on a copy of its input, took 7.2 s of CPU
+time and proved, and under a 5 s limit it was killed in its 14th frame with
+no answer, which sign-off counts as a survivor. The newer run's own logs
+were not on this machine, so its proof time was not read. The bench's seed
+and a hung run are ruled out: the runs of mutant 13 print the same figures
+each time and end in about a second.
+
+No level bench can catch 13 instead. The gated clock is not at a port, and
+sign-off's design check fails a bench that reaches inside the design (tried
+on a copy with one reference to the gated clock: ``bench/inside``). The
+specification now states the gating rule exactly (Engine clock gating), and
+the engine unit bench checks it in every cycle. On the RTL it finds no
+miss in 12,858 events an engine, and ``make unit-selftest`` shows it
+failing on a copy with the enable tied to 1.
+
+Survivors
+---------
+
+======  ==================================================  =========================================
+Level   Mutant                                              Now
+======  ==================================================  =========================================
+quad    13, engine clock gate enable stuck at 1             proved equivalent in all three R13 runs;
+                                                            survives when the proof is cut off
+quad    18, count synchronizer second stage never reset     survives; unreachable under the
+                                                            interface's resets (count_sync proof)
+quad    25, ``plan_go`` with ``read_phase <= 5`` stuck at 1  survives; only the scrubber's slots change
+quad    29, read side enabled stuck at 1                    survives; unreachable under the
+                                                            interface's lane reset (lane_enable proof)
+chip    7, break detector never reset                       caught by the resets run
+chip    20, mask of key unit 19 lost                        caught by the track_search run
+chip    21, a group's second misread with key 2 ahead       caught by the track_search run
+======  ==================================================  =========================================
+
+The chip bench's resets run now releases ``rst_n`` late in a break with
+``rx_frame`` high for about 40 more cycles, and expects one HEADER fault
+and the next write taken. Its track_search run now ends with two sets from
+``rst_n``: edge tracks moved into their partition while the neighbour's
+corner comes in the same frame, over four rounds that give every track
+number an edge track, and for each group of the first half an edge track as
+key 2 whose group second must stand in, at five lane offsets. Before the
+sign-off run, copies of the RTL with each of the three mutants were run in
+the simulator: each failed the new case and passed the old bench.
+
+Results
+-------
+
+=====  ======================  ======================  ==========================
+Level  R11, all / control      R13, all / control      Wall time of the R13 run
+=====  ======================  ======================  ==========================
+quad   27 of 30 / 20 of 20     27 of 30 / 20 of 20     1 min 48 s
+chip   27 of 30 / 20 of 20     30 of 30 / 20 of 20     26 min 32 s
+=====  ======================  ======================  ==========================
+
+The chip's run spent most of its time building the bench and the mutated
+design in the simulator while the machine was loaded (bench check 1,496 s,
+mutants check 1,591 s, side by side). Its ten bench runs took 8.4 s
+together, the track_search run 3.0 s of that.
+
+The partition's level bench is unchanged, so its draw stays at 27 of 30
+while the proof of 13 finishes, and 26 of 30 when it does not. Partition
+25 has no bench case: it plans the event's first reads again in the next
+frame, which takes scrubber slots, and the scrubber still gets a slot on
+every bank in every frame.

@@ -48,6 +48,14 @@ the engine unit bench checks it in every cycle. On the RTL it finds no
 miss in 12,858 events an engine, and ``make unit-selftest`` shows it
 failing on a copy with the enable tied to 1.
 
+The unit benches run in the simulator alone, so the engine bench was also
+built in Verilator by hand. There the gating check found no miss on the
+RTL and 31,234 on the copy with the enable tied to 1, as in the simulator.
+The bench as a whole fails in Verilator, though, on its older check of the
+surface's initial writes (stamp 0x405A where the simulator gives 0x4000,
+for each of the 1,024 words after each of the 52 lane resets). That check
+and its difference between the simulators were not looked into further.
+
 Survivors
 ---------
 

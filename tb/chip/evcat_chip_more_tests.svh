@@ -319,4 +319,144 @@
     $display("track search: %0d tracks used, %0d matched, %0d replaced", tracker.used(), tracker.match_count,
              tracker.replacements);
     check_counters();
+    run_edge_tracks();
+  endtask
+
+  // Tracks moved across a partition edge
+  // A corner moves an edge track 11 pixels into its own partition while a
+  // corner of the neighbouring partition, in the same frame, lands 11 pixels
+  // from the track's old place and 22 from its new one. Whichever reaches
+  // the tracker first, the second must not match the track's stale key. Each
+  // round starts from rst_n with 16 tracks a round inside the quadrants, so
+  // that its 16 edge tracks take the next 16 numbers, and the four rounds
+  // give every track number an edge track. TRACK_RADIUS is 12, so the
+  // corners keep 4 pixels from every edge of their quadrant.
+  int edge_track_x[16] = '{58, 58, 58, 58, 58, 58, 58, 58, 58, 58, 4, 17, 30, 82, 95, 108};
+  int edge_track_y[16] = '{4, 17, 30, 43, 56, 69, 82, 95, 108, 121, 58, 58, 58, 58, 58, 58};
+
+  task automatic chip_corner(int column, int row);
+    int n;
+    n = column / 64 + 2 * (row / 64);
+    lane_time_advance(n, TRACK_STEP);
+    lane_corner(n, column % 64, row % 64, 0, 1);
+    lane_idle(n, CORNER_IDLE);
+  endtask
+
+  task automatic run_edge_tracks();
+    int tracks;
+    int matched;
+    int replaced;
+
+    for (int round = 0; round < 4; round++) begin
+      chip_reset();
+      host_write(ADDR_ALL_PARTITIONS + REG_FRESH_WINDOW, 32'd100);
+      host_write(ADDR_TRACK_RADIUS, 32'd3);
+      for (int n = 0; n < 4; n++) begin
+        lane_time[n] = 6000 + 50 * n;
+        lane_time_advance(n, 0);
+      end
+
+      // Inner tracks, 10 pixels apart and at least 13 from every edge track
+      for (int i = 0; i < 16 * round; i++) begin
+        int n;
+        int k;
+        n = i % 4;
+        k = i / 4;
+        chip_corner(64 * (n % 2) + ((n % 2 == 0) ? 4 : 29) + 10 * (k % 4),
+                    64 * (n / 2) + ((n / 2 == 0) ? 4 : 29) + 10 * (k / 4));
+      end
+      settle();
+      host_write(ADDR_TRACK_RADIUS, 32'd12);
+      foreach (edge_track_x[s])
+        chip_corner(edge_track_x[s], edge_track_y[s]);
+      settle();
+
+      // The move and the neighbour's corner, one pair at a time
+      tracks = tracker.used();
+      matched = tracker.match_count;
+      replaced = tracker.replacements;
+      foreach (edge_track_x[s]) begin
+        if (edge_track_x[s] == 58) begin
+          chip_corner(47, edge_track_y[s]);
+          chip_corner(69, edge_track_y[s]);
+        end else begin
+          chip_corner(edge_track_x[s], 47);
+          chip_corner(edge_track_x[s], 69);
+        end
+        while (!lanes_idle())
+          #100;
+        #400;
+      end
+      settle();
+      checks++;
+      if (tracks != 16 * round + 16 || tracker.used() + tracker.replacements - replaced != tracks + 16
+          || tracker.match_count - matched != 16)
+        fail($sformatf("edge tracks, round %0d: %0d tracks before the moves, %0d after, %0d replaced, %0d matched",
+                       round, tracks, tracker.used(), tracker.replacements - replaced,
+                       tracker.match_count - matched));
+    end
+    $display("edge tracks: %0d tracks used, %0d matched", tracker.used(), tracker.match_count);
+    check_counters();
+    for (int offset = -2; offset <= 2; offset++)
+      run_edge_seconds(offset);
+  endtask
+
+  // A group's second across a partition edge
+  // Group g of four key units holds tracks 4g to 4g + 3 on row y: track
+  // 4g + 2 on the edge at (58, y), 4g + 1 at (81, y), 4g + 3 at (35, y)
+  // and 4g far to the west. Corners at (47, y) and (69, y) come in the same
+  // frame, each 11 pixels from the edge track. The first takes it, and for
+  // the second the edge track is still the best key of its group, so the
+  // group's second must stand in: 4g + 1 at 12 pixels from (69, y), or
+  // 4g + 3 from (47, y). The eight rows cover the groups of the first half.
+  // Whether a pair meets in one frame depends on the phases of the two
+  // lanes, so the whole set runs five times, with the east lane from two
+  // lane cycles ahead of the west one to two behind it.
+  int second_rows[8] = '{4, 17, 30, 43, 56, 69, 82, 95};
+
+  task automatic add_track(int column, int row);
+    chip_corner(column, row);
+    while (!lanes_idle())
+      #100;
+    #1500;
+  endtask
+
+  task automatic run_edge_seconds(int offset);
+    int matched;
+
+    chip_reset();
+    host_write(ADDR_ALL_PARTITIONS + REG_FRESH_WINDOW, 32'd100);
+    host_write(ADDR_TRACK_RADIUS, 32'd3);
+    for (int n = 0; n < 4; n++) begin
+      lane_time[n] = 9000 + 50 * n;
+      lane_time_advance(n, 0);
+    end
+    foreach (second_rows[g]) begin
+      add_track(8, second_rows[g]);
+      add_track(81, second_rows[g]);
+      add_track(58, second_rows[g]);
+      add_track(35, second_rows[g]);
+    end
+    settle();
+    host_write(ADDR_TRACK_RADIUS, 32'd12);
+
+    matched = tracker.match_count;
+    foreach (second_rows[g]) begin
+      if (offset < 0)
+        lane_idle(2 * (second_rows[g] / 64), -offset);
+      if (offset > 0)
+        lane_idle(1 + 2 * (second_rows[g] / 64), offset);
+      chip_corner(47, second_rows[g]);
+      chip_corner(69, second_rows[g]);
+      while (!lanes_idle())
+        #100;
+      #400;
+    end
+    settle();
+    checks++;
+    if (tracker.used() != 32 || tracker.match_count - matched != 16)
+      fail($sformatf("group seconds: %0d tracks used, %0d matched of 16", tracker.used(),
+                     tracker.match_count - matched));
+    $display("group seconds: %0d tracks used, %0d matched", tracker.used(), tracker.match_count - matched);
+    check_counters();
   endtask

@@ -61,6 +61,78 @@ if {$best ne ""} {
     puts [format "divider: tx_clk2x came %.3f ns late, moved to %s" $late [$tap getName]]
 }
 
+# SRAM taps
+# A top SRAM gives its read data 5.6 ns after its clock at the slow corner,
+# so its read path has well under a nanosecond for the wire, the setup and
+# any skew, while its address and data inputs have about 5 ns to spare and
+# an earlier clock only eases their hold. The tree had hung the record
+# queue's SRAM 0.6 ns after the registers that take its data. Each top
+# SRAM's clock pins move to the core_clk tree net nearest to 0.5 ns ahead
+# of the earliest register that takes its read data, and a leaf buffer
+# left without loads goes.
+estimate_parasitics -placement
+set srams [lmap inst [$block getInsts] {
+    expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach sram $srams {
+    set clock_pins [lmap iterm [$sram getITerms] {
+        expr {[string match *_CLK [[$iterm getMTerm] getName]] ? $iterm : [continue]}
+    }]
+    set capture {}
+    foreach iterm $clock_pins {
+        foreach path [find_timing_paths -from [get_pins [$sram getName]/[[$iterm getMTerm] getName]] \
+                -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+            lappend capture [expr {[$path target_clk_delay] * 1e9}]
+        }
+    }
+    if {![llength $capture]} {
+        puts "[$sram getName]: no register takes its read data, left on its tap"
+        continue
+    }
+    set target [expr {[tcl::mathfunc::min {*}$capture] - 0.5}]
+    lassign [[lindex $clock_pins 0] getAvgXY] - pin_x pin_y
+    set best {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [lindex [lmap iterm [$inst getITerms] {
+            expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+        }] 0]
+        set net [$output getNet]
+        set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+        if {[get_name [get_property $pin clocks]] ne "core_clk"} continue
+        if {[llength [$net getITerms]] + [llength $clock_pins] > 8} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > 400000} continue
+        set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $net $pin]
+        }
+    }
+    if {$best eq ""} {
+        puts "[$sram getName]: no core_clk tree net within 400 um, left on its tap"
+        continue
+    }
+    lassign $best - tap tap_pin
+    set old [[lindex $clock_pins 0] getNet]
+    foreach iterm $clock_pins {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    puts [format "%s: clock moved to %s, %.3f ns against its earliest read register at %.3f ns" \
+        [$sram getName] [$tap getName] [get_property $tap_pin arrival_max_rise] [expr {$target + 0.5}]]
+    set sinks [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $sinks]} {
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                puts "[$driver getName]: left without loads, removed"
+                odb::dbInst_destroy $driver
+            }
+        }
+        odb::dbNet_destroy $old
+    }
+}
+
 # Timing repair
 estimate_parasitics -placement
 set held [reset_tree_nets]

@@ -265,3 +265,43 @@ not in the review. It is kept here with the others.
        21 track pairs in both halves, plain and mirrored); the bench fails
        on the tracker without the second key.
 
+
+Release 1.2 changed the sender model, the constraints and the budgets
+derived from them, not the architecture, and its plan had no review of its
+own. Two faults in the earlier plans turned up while it was closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The partition's lane budget of 2.5 to 7.5 ns left a flat 0.5 ns for
+       the pads and wires, but the input pad delays a falling edge more
+       than a rising one, and a falling data edge meets a rising clock
+       edge. On R11's layout even the fast sender gave 2.27 to 7.78 ns at
+       the partition pins at the slow corner, and the slow sender 1.57 to
+       8.48 ns.
+     - medium
+     - The lane window is derived from the flat chip for both senders at
+       both corners, and the partition takes 1.4 to 8.6 ns.
+     - ``make lane-window`` and ``make board-edge`` (each lane's window
+       against the partition's budget, both senders, slow and fast); the
+       self-test fails on the old budget.
+   * - 17
+     - A lockup latch into the next scan flop's SCD is a half-cycle path
+       that the timer keeps in ``func``, since the kit's scan flops check
+       SCD whatever SCE holds. The pads shorten the low phase of
+       ``core_clk`` with slow edges, and the top's latch into the
+       ``tx_clk_toggle`` reset synchronizer failed by 0.565 ns with the
+       slow sender.
+     - high
+     - ``func`` drops setup on the SCD pins that latches on ``core_clk``
+       and its divided clocks feed, listed by query, and keeps their hold.
+     - Chip bench run ``scan_noise`` and ``make scan-noise`` on the routed
+       netlists (the chains carry no data while ``scan_en`` is 0); flat
+       timing and sign-off at both senders.

@@ -240,3 +240,36 @@ clocks. A dash means the stage was not reached.
      - \-
      - \-
      - :doc:`r13-mutant-survivors`
+   * - R14
+     - d2b8684
+     - quad
+     - release 1.2, first layout: sign-off failed the record check only
+     - +0.103
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 447,590
+     - :doc:`r14-release-1.2-layout`
+   * - R14
+     - d2b8684
+     - chip
+     - release 1.2, first layout: sign-off failed constrained, levels, record
+     - +0.312
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 610,511
+     - :doc:`r14-release-1.2-layout`
+   * - R14
+     - 47a0582
+     - chip
+     - global route with the kit's via resistance: missed, not routed
+     - -0.105
+     - \-
+     - +0.104
+     - 0
+     - \-
+     - \-
+     - :doc:`r14-release-1.2-layout`

@@ -67,16 +67,16 @@ if {$best ne ""} {
 # any skew, while its address and data inputs have about 5 ns to spare and
 # an earlier clock only eases their hold. The tree had hung the record
 # queue's SRAM 0.6 ns after the registers that take its data. Each top
-# SRAM's clock pins move to the core_clk tree net nearest to 0.5 ns ahead
-# of the earliest register that takes its read data, and a leaf buffer
-# left without loads goes.
+# SRAM's port clocks (not its BIST clocks, which are tied off) move to the
+# core_clk tree net nearest to 0.5 ns ahead of the earliest register that
+# takes its read data, and a leaf buffer left without loads goes.
 estimate_parasitics -placement
 set srams [lmap inst [$block getInsts] {
     expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 foreach sram $srams {
     set clock_pins [lmap iterm [$sram getITerms] {
-        expr {[string match *_CLK [[$iterm getMTerm] getName]] ? $iterm : [continue]}
+        expr {[[$iterm getMTerm] getName] in {A_CLK B_CLK} ? $iterm : [continue]}
     }]
     set capture {}
     foreach iterm $clock_pins {

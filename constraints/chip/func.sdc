@@ -100,16 +100,14 @@ set_max_delay 12.8 -ignore_clock_latency -through [get_pins {u_quad*/scan_out[*]
 # Lockup latches into scan data inputs
 # Each lockup latch feeds the next scan flop's SCD, through hold buffers at
 # most. We collect the SCD pins where both the latch and the flop are on
-# core_clk or a clock divided from it; latches on host_clk keep the
-# crossing bounds below.
+# core_clk or a clock divided from it, and note which clocks each latch
+# crosses between, since the stitching follows the placement.
 set core_clocks {core_clk tx_clk2x tx_clk_toggle}
 set lockup_scan_inputs {}
+set lockup_crossings {}
 foreach output [get_pins -quiet scan_lockup_*/Q] {
     set latch [get_name [get_cells -of_objects $output]]
-    set clocks [lmap clock [get_property [get_pins $latch/GATE_N] clocks] { get_name $clock }]
-    if {![llength $clocks] || [llength [lmap clock $clocks { expr {$clock in $core_clocks ? [continue] : $clock} }]]} {
-        continue
-    }
+    set latch_clocks [lmap clock [get_property [get_pins $latch/GATE_N] clocks] { get_name $clock }]
     set frontier [list $output]
     while {[llength $frontier]} {
         set next {}
@@ -118,8 +116,15 @@ foreach output [get_pins -quiet scan_lockup_*/Q] {
                 set cell [get_cells -of_objects $load]
                 set master [get_property $cell ref_name]
                 if {[string match */SCD [get_full_name $load]]} {
-                    set clocks [lmap clock [get_property [get_pins [get_name $cell]/CLK] clocks] { get_name $clock }]
-                    if {[llength $clocks] && ![llength [lmap clock $clocks { expr {$clock in $core_clocks ? [continue] : $clock} }]]} {
+                    set flop_clocks [lmap clock [get_property [get_pins [get_name $cell]/CLK] clocks] { get_name $clock }]
+                    foreach from $latch_clocks {
+                        foreach to $flop_clocks {
+                            lappend lockup_crossings [list $from $to]
+                        }
+                    }
+                    set clocks [concat $latch_clocks $flop_clocks]
+                    if {[llength $latch_clocks] && [llength $flop_clocks]
+                            && ![llength [lmap clock $clocks { expr {$clock in $core_clocks ? [continue] : $clock} }]]} {
                         lappend lockup_scan_inputs $load
                     }
                 } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
@@ -160,7 +165,11 @@ set_max_delay 6.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
 # Crossing from host_clk to tx_clk2x
-# Only the top scan segment crosses here, through a lockup latch, and
-# scan_en is 0 in this mode. The bound of two core cycles keeps it timed.
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks tx_clk2x]
-set_false_path -hold -from [get_clocks host_clk] -to [get_clocks tx_clk2x]
+# Only the top scan segment can cross here, where the stitching puts a
+# lockup latch on host_clk before a tx_clk2x flop.
+if {[list host_clk tx_clk2x] in $lockup_crossings} {
+    # scan_en is 0 in this mode. The bound of two core cycles keeps the
+    # crossing timed.
+    set_max_delay 12.8 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks tx_clk2x]
+    set_false_path -hold -from [get_clocks host_clk] -to [get_clocks tx_clk2x]
+}

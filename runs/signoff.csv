@@ -34,16 +34,16 @@ quad,bench_test_mode_words,204
 quad,bench_words,2391
 quad,bench_words_lost_in_reset,24
 quad,bench_wrap_ticks,71700
-quad,cell_area_um2,445624
+quad,cell_area_um2,449871
 quad,core_area_um2,1.11155e+06
 quad,die_area_um2,1.15086e+06
 quad,excepted_endpoints,102
 quad,exceptions,11
-quad,hold_slack_ns,0.136444
+quad,hold_slack_ns,0.137657
 quad,max_delays_ns,19.2
 quad,period_ns,6.4
-quad,power_mw,61.6071
-quad,setup_slack_ns,0.130696
-quad,synth_cells,24108
+quad,power_mw,61.9222
+quad,setup_slack_ns,0.221277
+quad,synth_cells,24047
 quad,timed_endpoints,17414
-quad,wire_length_um,2.02595e+06
+quad,wire_length_um,2.0419e+06

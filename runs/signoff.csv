@@ -1,18 +1,18 @@
 name,figure,value
 chip,bench_cycles_per_event,8
-chip,cell_area_um2,610776
+chip,cell_area_um2,613298
 chip,core_area_um2,5.98769e+06
 chip,die_area_um2,1.00344e+07
-chip,excepted_endpoints,374
-chip,exceptions,20
-chip,hold_slack_ns,0.078206
+chip,excepted_endpoints,379
+chip,exceptions,19
+chip,hold_slack_ns,0.075399
 chip,max_delays_ns,19.2
 chip,period_ns,6.4
-chip,power_mw,295.665
-chip,setup_slack_ns,0.14933
-chip,synth_cells,27310
-chip,timed_endpoints,32923
-chip,wire_length_um,2.25799e+06
+chip,power_mw,295.893
+chip,setup_slack_ns,0.422538
+chip,synth_cells,27434
+chip,timed_endpoints,32918
+chip,wire_length_um,2.18943e+06
 quad,bench_back_to_back_pairs,59
 quad,bench_corners,485
 quad,bench_cycles_per_event,8

@@ -18,8 +18,9 @@ power-units:
 
 # Self-test
 # The partition's table cut after 90% of its lines must fail the sum and the
-# layout match, cut inside a line must fail as unparsed, and no table must
-# fail as missing.
+# layout match, cut inside a line must fail on that line (unparsed, or a
+# total that its parts do not make, where the cut falls in the last
+# number), and no table must fail as missing.
 POWER_SELFTEST := $(POWER_OUT)/selftest
 power-units-selftest:
 	@rm -rf $(POWER_SELFTEST)
@@ -36,11 +37,11 @@ power-units-selftest:
 	  head -c $$(( $$(stat -c %s $$table) / 2 )) $$table > $(POWER_SELFTEST)/bytes/quad/power/instances.tsv
 	@failed=0; \
 	  for case in "lines:^FAIL  quad: groups sum to" "lines:^FAIL  quad: [0-9]* instances of the layout have no row" \
-	              "bytes:^FAIL  quad: .*unparsed line" "none:^FAIL  quad: no power table"; do \
+	              "bytes:^FAIL  quad: .*(unparsed line|total is not the sum of its parts)" "none:^FAIL  quad: no power table"; do \
 	    name=$${case%%:*}; expected=$${case#*:}; log=$(POWER_SELFTEST)/$$name.log; \
 	    $(POWER_UNITS) $(POWER_SELFTEST)/$$name/quad > $$log 2>&1; status=$$?; \
-	    if [ $$status -eq 1 ] && grep -q "$$expected" $$log; then \
-	      echo "PASS  $$name: $$(grep -m1 "$$expected" $$log)"; \
+	    if [ $$status -eq 1 ] && grep -qE "$$expected" $$log; then \
+	      echo "PASS  $$name: $$(grep -m1 -E "$$expected" $$log)"; \
 	    else echo "FAIL  $$name: exit $$status without '$$expected'"; tail -5 $$log; failed=1; fi; \
 	  done; \
 	  exit $$failed

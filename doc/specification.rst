@@ -78,42 +78,96 @@ sees the pad's own 0.22 pF. (The layout tool's extractor makes 1.6 pF of the
 bond pad's stacked pin layers on that net, where the metal is one plate of
 about 0.1 pF, so the flow writes the parasitics of routed nets only.)
 
-The board must deliver every input edge at the pad as fast as an
-``sg13g2_buf_4`` driving the pad pin, which the constraints and sign-off use
-as the model of every sender (sensor, host, clock sources and tester):
+Two sender models bound what the board may deliver at a pad pin. The slow
+one, an ``sg13g2_buf_1`` driving the pin, is the sign-off case: the
+constraints of both modes and sign-off at both levels use it for every
+sender (sensor, host, clock sources and tester). The fast one, an
+``sg13g2_buf_4``, is timed as a second case on the same routed layout by
+``make board-edge``, which is one of ``make signoff``'s own checks and must
+pass too. The board must keep every input edge at the pad pin inside the
+window that the two models span (transition times as the kit's Liberty
+measures them):
 
 =========  ======================  ======================
 Corner     Rising edge at the pad  Falling edge at the pad
 =========  ======================  ======================
-slow       0.53 ns                 0.41 ns
-typical    0.34 ns                 0.25 ns
-fast       0.22 ns                 0.17 ns
+slow       0.53 to 2.04 ns         0.41 to 1.56 ns
+typical    0.34 to 1.31 ns         0.25 to 0.94 ns
+fast       0.22 to 0.84 ns         0.17 to 0.65 ns
 =========  ======================  ======================
 
-The pad passes a rising edge in about 0.15 ns at the slow corner whatever its
-slope, but its falling delay grows by about 0.55 ns for each ns of input
-transition. The lane clocks capture on falling edges too, so the board's
-edge rate is part of their 3.5 ns insertion budget. With the model's edges
-the lane clocks have 1.6 ns of insertion at the slow corner in release 1.1
-(run R11), and 2.2 ns with 1.5 ns edges.
+The pad passes a rising edge in about 0.15 ns at the slow corner whatever
+its slope, but its falling delay grows by about 0.55 ns for each ns of
+input transition. A path launched and captured on the same edge of one
+clock does not see this, because the pad is common to both ends and the
+timer's reconvergence credit removes it. Three things do, and each is
+judged at both sender models.
 
-The chip is signed off at the model's edges. ``make board-edge`` times the
-same routed layout again with an ``sg13g2_buf_1`` at every input pad,
-which gives 1.5 ns rising and 1.2 ns falling edges at the slow corner. In
-release 1.1 every lane and host pin budget and every clock insertion and
-skew limit still holds then, and so does every path launched and captured
-on the same edge of ``core_clk``, whose pad delay is common to both ends
-and cancels. What the slower edge moves is a path launched on one edge of
-``core_clk`` and captured on the other, since the pad's falling delay grows
-with the input's slope and its rising delay hardly does. The one such path
-with little margin is the top scan segment's lockup latch into the scan
-input of the ``tx_clk_toggle`` reset synchronizer: +0.058 ns at the model's
-edges (0.31 ns falling at the ``core_clk`` pad), -0.136 ns with an
-``sg13g2_buf_2`` (0.59 ns falling) and -0.565 ns with an ``sg13g2_buf_1``.
-Setup therefore holds for falling edges at the ``core_clk`` pad of up to
-about 0.39 ns at the slow corner (between the two runs), which is the
-slowest edge at which every pin budget and setup holds. The lane, host and
-test inputs hold their budgets at 1.5 ns edges.
+The lane window at the partition pins. Data and ``lane_clk`` leave the
+chip's pins 3.0 to 7.0 ns apart (both edges), but each passes its own pad,
+and a falling data edge meets a rising clock edge, or the reverse. For
+every lane we take the earliest data arrival after a clock edge less that
+edge's latest arrival, and the latest data arrival less the next edge's
+earliest, at the first cells inside the partition, on the flat chip with
+its derates (``make lane-window`` and ``make board-edge``,
+``scripts/lane_window.tcl``; run R15):
+
+=========  ====================  ====================
+Corner     Slow sender           Fast sender
+=========  ====================  ====================
+slow       1.52 to 8.45 ns       2.22 to 7.75 ns
+fast       2.41 to 7.59 ns       2.68 to 7.31 ns
+=========  ====================  ====================
+
+The slow sender at the slow corner gives the narrowest window, so the
+partition's lane budget is 1.4 to 8.6 ns after each edge, which holds it
+with about 0.1 ns to spare at each end. Release 1.1 used 2.5 to 7.5 ns (a
+flat 0.5 ns for the pads and wires), which even the fast sender breaks at
+the slow corner (2.27 to 7.78 ns on R11's layout).
+
+The duty cycle at the registers. The ``core_clk`` pad delays the falling
+edge more than the rising one, so the low phase inside the chip is shorter
+than at the pin. Over every register, taking the latest opening edge and
+the earliest closing one as the pulse-width check does, the phases are
+these (func mode, 6.4 ns period, run R15). The slow sender leaves a low
+phase of about a quarter of the period at the slow corner:
+
+=========  ==============  ===================  ===================
+Corner     Sender          High phase           Low phase
+=========  ==============  ===================  ===================
+slow       slow sender     3.40 to 3.76 ns      1.50 to 1.66 ns
+slow       fast sender     3.26 to 3.63 ns      2.19 to 2.34 ns
+fast       slow sender     3.28 to 3.44 ns      2.48 to 2.57 ns
+fast       fast sender     3.21 to 3.38 ns      2.76 to 2.84 ns
+=========  ==============  ===================  ===================
+
+In ``shift`` the same pad runs at 40 ns, and the low phase loses the same
+amount out of 20 ns. The lockup latches, the clock gates and the pulse
+widths are judged at these phases in both modes by the flat timing: the
+latches and gates by their setup and hold checks, the pulse widths by the
+kit's Liberty minimums (worst slack +1.530 ns in ``func`` at the slow
+corner, a low phase of 1.819 ns against 0.289 ns).
+
+Half-cycle scan paths. A lockup latch opens on the low phase and the
+register after it captures on the next rising edge, so the path has the
+low phase alone. The kit's scan flops check setup on ``SCD`` whatever
+``SCE`` holds, so the timer keeps these paths in ``func``, where
+``scan_en`` is 0 and ``SCD`` is never captured. With slow edges the top
+segment's latch into the scan input of the ``tx_clk_toggle`` reset
+synchronizer failed by 0.565 ns on R11's layout. The ``func`` constraints
+of the chip therefore drop setup on the scan data inputs that the top's
+lockup latches on ``core_clk``, ``tx_clk2x`` and ``tx_clk_toggle`` feed
+into flops on the same clocks (five pins in R15, listed by query), and on
+nothing else. Hold on those inputs stays timed in both modes (+0.678 ns at
+the slow corner on the ``tx_clk_toggle`` synchronizer). The evidence that the chains carry no data while
+``scan_en`` is 0 is the chip bench's ``scan_noise`` run and ``make
+scan-noise`` on the routed netlists of both levels. The partitions'
+lockup latches keep their setup checks, with 0.84 ns or more at the
+slow corner with slow edges.
+
+The lane clocks capture on falling edges too, so the board's edge rate is
+part of their 3.5 ns insertion budget: 2.28 ns at the slow corner with
+the slow sender and 1.65 ns with the fast one (run R15).
 
 Resets
 ~~~~~~

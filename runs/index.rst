@@ -273,3 +273,36 @@ clocks. A dash means the stage was not reached.
      - \-
      - \-
      - :doc:`r14-release-1.2-layout`
+   * - R15
+     - e2604da
+     - quad
+     - release 1.2, closing run (clean checkout): SIGNOFF PASS
+     - +0.221
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 449,871
+     - :doc:`r15-release-1.2-closing`
+   * - R15
+     - ecffdc4
+     - chip
+     - release 1.2, closing run, chip repeated after the exceptions fix: SIGNOFF PASS
+     - +0.423
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 613,298
+     - :doc:`r15-release-1.2-closing`
+   * - R16
+     - 09072db
+     - quad
+     - release 1.2, release run (--release) on R15's build: PASS
+     - +0.221
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 449,871
+     - :doc:`r16-release-1.2`

@@ -306,3 +306,14 @@ clocks. A dash means the stage was not reached.
      - 0
      - 449,871
      - :doc:`r16-release-1.2`
+   * - R16
+     - 52fa87f
+     - chip
+     - release 1.2, release run (--release) on R15's build: PASS
+     - +0.423
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 613,298
+     - :doc:`r16-release-1.2`

@@ -165,6 +165,25 @@ scan-noise`` on the routed netlists of both levels. The partitions'
 lockup latches keep their setup checks, with 0.84 ns or more at the
 slow corner with slow edges.
 
+``make lockup-sce`` (one of ``make signoff``'s own checks) proves the
+exception on the chip's routed database. It takes the pins as the ``func``
+constraints collect them on that database and follows each flop's ``SCE``
+back through the netlist. Only buffers, delay cells and an even number of
+inverters may stand between ``SCE`` and the core side of the ``scan_en``
+input pad, and the pad's pin must be the ``scan_en`` port. The check then
+asks the timer whether the constraints hold ``scan_en`` at 0, and reads in
+the kit's Liberty at the slow, typical and fast corners that the pad passes
+its input unchanged and that the flop's next state, ``(SCE*SCD)+(!SCE*D)``,
+does not depend on ``SCD`` while ``SCE`` is 0. On R15's database the five
+pins are on four ``sg13g2_sdfrbpq_1`` and one ``sg13g2_sdfrbpq_2``, each
+behind 19 to 26 cells of the ``scan_en`` tree with 8 or 10 inverters among
+them. The proof is logical and stops at the chip's ``scan_en`` pin. It
+takes the database's connectivity as the layout's, which LVS checks, and
+the Liberty function as the cell's behaviour, so coupling inside the cell
+from a switching ``SCD`` is outside it. It does not show that the board
+keeps ``scan_en`` low in functional operation, and it leaves hold on these
+pins and the partitions' lockup latches to the timing checks.
+
 The lane clocks capture on falling edges too, so the board's edge rate is
 part of their 3.5 ns insertion budget: 2.28 ns at the slow corner with
 the slow sender and 1.65 ns with the fast one (run R15).

@@ -6,7 +6,8 @@
 OWN_CHECKS := check-floorplan-quad check-floorplan-chip check-floorplan-selftest \
   xprop-quad xprop-chip xprop-selftest equiv-quad equiv-chip \
   scan-flush scan-noise scan-noise-selftest clock-skew port-skew flat-timing lane-window board-edge tm2-spacing ir-sum \
-  scripts-selftest skew-report-selftest power-units power-units-selftest lockup-sce lockup-sce-selftest formal
+  scripts-selftest skew-report-selftest power-units power-units-selftest lockup-sce lockup-sce-selftest formal \
+  antenna-strict antenna-strict-selftest
 
 # Eight jobs fit the chip's DRC decks in this machine's memory. A closing
 # run adds --record (make signoff SIGNOFF_FLAGS='-j 8 --record').

@@ -26,9 +26,11 @@ UNIT_PACKAGES := model/evcat_model_pkg.sv model/evcat_chip_model_pkg.sv
 
 # One bench
 # A bench passes when the simulator exits 0 and its last BENCH line is
-# BENCH PASS. A bench named in the list of misses must fail, and one that
-# passes there fails the run, so that the list stays true. Leaves the
-# result word in $result and 1 in $status on a failure.
+# BENCH PASS. A bench named in the list of misses must fail with its own
+# BENCH FAIL line, and one that passes there fails the run, so that the
+# list stays true. A listed bench that stops before its verdict (a build
+# error, a crash, the wall-clock limit) fails too. Leaves the result word
+# in $result and 1 in $status on a failure.
 # $(call unit_run,BENCH,RTL,FOLDER,MISSES)
 define unit_run
 mkdir -p $(3); \
@@ -50,9 +52,9 @@ if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
     printf "PASS  %-22s %6s s\n" $(1) $$seconds; \
   fi; \
 else \
-  if [ $$listed -eq 0 ]; then \
+  if [ $$listed -eq 0 ] && [ "$${last#BENCH FAIL}" != "$$last" ]; then \
     result=MISS; \
-    echo "MISS  $(1): $${last:-no BENCH line} (exit $$code), listed: $$reason"; \
+    echo "MISS  $(1): $$last (exit $$code), listed: $$reason"; \
   else \
     result=FAIL; status=1; \
     echo "FAIL  $(1): $${last:-no BENCH line} (exit $$code), log $(3)/sim.log"; \
@@ -98,8 +100,11 @@ $(UNIT_TARGETS): unit-%:
 # checks, a tracker that never takes a corner on its watchdog, a scrubber
 # that marks write-backs only once its read data is back, or writes without
 # its mask, on its checks, and the engine clock gate held open on the
-# gating check. The failing bench listed as a miss must then pass as a
-# MISS, and the bench on the good RTL listed as a miss must fail.
+# gating check. The engine bench fails on the good RTL too (it is in the
+# list of misses), so its fault must also show in the gating check's own
+# count of misses. The failing bench listed as a miss must then pass as a
+# MISS, while the listed bench must fail on a copy that does not build and
+# on the good RTL.
 UNIT_SELFTEST := $(UNIT)/selftest
 
 UNIT_FAULT_nibble_swap := s/first_byte <= {rise_data, fall_data}/first_byte <= {fall_data, rise_data}/
@@ -108,7 +113,8 @@ UNIT_FAULT_scrub_late_mark := 0,/written <= written | hit;/s//written <= written
 UNIT_FAULT_scrub_unmasked := s/assign lanes = remaining;/assign lanes = stale;/
 UNIT_FAULT_gate_open := s/\.enable     (admit | busy),/.enable     (1'b1),/
 
-# $(call unit_fault,NAME,RTL_FILE,BENCH,EXPECTED)
+# $(call unit_fault,NAME,RTL_FILE,BENCH,EXPECTED[,LOG_LINE])
+# LOG_LINE, where given, must also match a line of the bench's log.
 define unit_fault
 	@mkdir -p $(UNIT_SELFTEST)/$(1)
 	@sed "$(UNIT_FAULT_$(1))" $(2) > $(UNIT_SELFTEST)/$(1)/$(notdir $(2))
@@ -116,10 +122,13 @@ define unit_fault
 	  || { echo "FAIL  $(1): the line to change was not found in $(2)"; exit 1; }
 	@{ $(call unit_run,$(3),$(filter-out $(2),$(UNIT_RTL)) $(UNIT_SELFTEST)/$(1)/$(notdir $(2)),$(UNIT_SELFTEST)/$(1),$(UNIT_SELFTEST)/no_misses.txt); } \
 	  > $(UNIT_SELFTEST)/$(1)/result.txt; \
-	  if [ $$status -eq 1 ] && grep -qE '^FAIL  $(3): $(4) \(exit [1-9]' $(UNIT_SELFTEST)/$(1)/result.txt; then \
+	  if [ $$status -eq 1 ] && grep -qE '^FAIL  $(3): $(4) \(exit [1-9]' $(UNIT_SELFTEST)/$(1)/result.txt \
+	    && { [ -z '$(5)' ] || grep -qE '$(5)' $(UNIT_SELFTEST)/$(1)/sim.log; }; then \
 	    echo "PASS  $(1): the bench failed"; sed 's/^/      /' $(UNIT_SELFTEST)/$(1)/result.txt; \
+	    [ -z '$(5)' ] || grep -E '$(5)' $(UNIT_SELFTEST)/$(1)/sim.log | sed 's/^/      /'; \
 	  else \
-	    echo "FAIL  $(1): the bench did not fail with $(4)"; cat $(UNIT_SELFTEST)/$(1)/result.txt; exit 1; \
+	    echo "FAIL  $(1): the bench did not fail with $(4)$(if $(5), and a log line matching $(5))"; \
+	    cat $(UNIT_SELFTEST)/$(1)/result.txt; exit 1; \
 	  fi
 endef
 
@@ -132,7 +141,7 @@ unit-selftest:
 	$(call unit_fault,tracker_stall,rtl/chip/evcat_tracker.v,evcat_tracker,BENCH FAIL: watchdog)
 	$(call unit_fault,scrub_late_mark,rtl/quad/evcat_quad_scrubber.v,evcat_quad_scrub,BENCH FAIL: [0-9]+ errors)
 	$(call unit_fault,scrub_unmasked,rtl/quad/evcat_quad_scrubber.v,evcat_quad_scrub,BENCH FAIL: [0-9]+ errors)
-	$(call unit_fault,gate_open,rtl/quad/evcat_quad_engine.v,evcat_quad_engine,BENCH FAIL: [0-9]+ errors)
+	$(call unit_fault,gate_open,rtl/quad/evcat_quad_engine.v,evcat_quad_engine,BENCH FAIL: [0-9]+ errors,^engine [0-9]+ clock: .* [1-9][0-9]* misses$$)
 
 	@# Misses list
 	@echo "evcat_lane_capture  nibble order" > $(UNIT_SELFTEST)/misses.txt
@@ -143,6 +152,15 @@ unit-selftest:
 	    echo "PASS  a listed bench that fails is a miss: $$(head -1 $(UNIT_SELFTEST)/listed_fault/result.txt)"; \
 	  else \
 	    echo "FAIL  a listed bench that fails is not a miss"; cat $(UNIT_SELFTEST)/listed_fault/result.txt; exit 1; \
+	  fi
+	@mkdir -p $(UNIT_SELFTEST)/listed_broken
+	@sed 's/^endmodule//' rtl/quad/evcat_lane_capture.v > $(UNIT_SELFTEST)/listed_broken/evcat_lane_capture.v
+	@{ $(call unit_run,evcat_lane_capture,$(filter-out rtl/quad/evcat_lane_capture.v,$(UNIT_RTL)) $(UNIT_SELFTEST)/listed_broken/evcat_lane_capture.v,$(UNIT_SELFTEST)/listed_broken,$(UNIT_SELFTEST)/misses.txt); } \
+	  > $(UNIT_SELFTEST)/listed_broken/result.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  evcat_lane_capture: no BENCH line' $(UNIT_SELFTEST)/listed_broken/result.txt; then \
+	    echo "PASS  a listed bench that stops before its verdict fails: $$(head -1 $(UNIT_SELFTEST)/listed_broken/result.txt)"; \
+	  else \
+	    echo "FAIL  a listed bench that stops before its verdict did not fail"; cat $(UNIT_SELFTEST)/listed_broken/result.txt; exit 1; \
 	  fi
 	@{ $(call unit_run,evcat_lane_capture,$(UNIT_RTL),$(UNIT_SELFTEST)/listed_pass,$(UNIT_SELFTEST)/misses.txt); } \
 	  > $(UNIT_SELFTEST)/listed_pass/result.txt; \

@@ -41,7 +41,29 @@ module evcat_quad_engine_tb;
     end
 
     longint true_now = 0;
-    wire [14:0] now_time = true_now[14:0];
+    logic [14:0] now_time = '0;
+
+    // Design inputs
+    // The stimulus tasks set these copies at a rising edge, and the inputs
+    // follow on the falling edge after it, so that the design never sees a
+    // change at the edge where a task made it. Verilator runs a nonblocking
+    // assignment in an initial block as a blocking one, and the time is a
+    // blocking update anyway. The time and its valid flag change together,
+    // as the decoder's registers do.
+    logic        next_rst_n = 1'b0;
+    logic        next_lane_reset = 1'b0;
+    logic [13:0] next_age_limit = 14'd300;
+    logic [13:0] next_fresh_window = 14'd100;
+    logic        time_known = 1'b0;
+
+    always @(negedge clk) begin
+        rst_n <= next_rst_n;
+        lane_reset <= next_lane_reset;
+        age_limit <= next_age_limit;
+        fresh_window <= next_fresh_window;
+        now_time <= true_now[14:0];
+        now_time_valid <= time_known;
+    end
 
     evcat_quad_surface #(
         .ENGINES(ENGINES)
@@ -452,11 +474,11 @@ module evcat_quad_engine_tb;
     // Lane reset with new limits and a new time, then initialization
     task automatic restart(int limit, int window, longint start);
         drain();
-        lane_reset <= 1'b1;
-        now_time_valid <= 1'b0;
+        next_lane_reset = 1'b1;
+        time_known = 1'b0;
         repeat (4) @(posedge clk);
-        age_limit <= 14'(limit);
-        fresh_window <= 14'(window);
+        next_age_limit = 14'(limit);
+        next_fresh_window = 14'(window);
         repeat (8) @(posedge clk);
         model.reset();
         plan.reset();
@@ -467,7 +489,7 @@ module evcat_quad_engine_tb;
         for (int x = 0; x < 64; x++)
             for (int y = 0; y < 64; y++)
                 shadow_written[x][y] = 0;
-        lane_reset <= 1'b0;
+        next_lane_reset = 1'b0;
         repeat (4) @(posedge clk);
         begin_init(start);
         wait_ready();
@@ -481,7 +503,7 @@ module evcat_quad_engine_tb;
             for (int addr = 0; addr < 256; addr++)
                 init_count[bank][addr] = 0;
         init_phase = 1;
-        now_time_valid <= 1'b1;
+        time_known = 1'b1;
     endtask
 
     // Scene of background writes, pushed in time order
@@ -917,7 +939,7 @@ module evcat_quad_engine_tb;
         for (int i = 0; i < 64; i++)
             oldest_reader[i] = 0;
         repeat (5) @(posedge clk);
-        rst_n <= 1'b1;
+        next_rst_n = 1'b1;
         repeat (5) @(posedge clk);
         begin_init(0);
         wait_ready();

@@ -59,7 +59,7 @@ else \
     result=FAIL; status=1; \
     echo "FAIL  $(1): $${last:-no BENCH line} (exit $$code), log $(3)/sim.log"; \
   fi; \
-  grep -m 4 -E '^(ERROR|FATAL|error)' $(3)/sim.log | sed 's/^/      /'; \
+  grep -m 4 -E '^(ERROR|FATAL|error|(\[[0-9]+\] )?%Error)' $(3)/sim.log | sed 's/^/      /'; \
   grep -q '^BENCH' $(3)/sim.log || tail -8 $(3)/sim.log | sed 's/^/      /'; \
 fi
 endef
@@ -169,3 +169,28 @@ unit-selftest:
 	  else \
 	    echo "FAIL  a listed bench that passes did not fail"; cat $(UNIT_SELFTEST)/listed_pass/result.txt; exit 1; \
 	  fi
+
+# Second simulator
+# The engine bench also runs in Verilator, with the same verdict and list of
+# misses. It stays out of CI because the build takes about three minutes.
+# The C++ is compiled without optimization, since the bench's initial block
+# becomes one very large function that GCC had not finished optimizing after
+# half an hour. A nonblocking assignment in an initial block is an error
+# here, because Verilator 5.046 runs it as a blocking one.
+VERILATOR := verilator
+UNIT_VERILATOR := $(UNIT)/verilator
+
+.PHONY: unit-verilator
+unit-verilator: UNIT_WALL := 900
+unit-verilator: unit_options = echo --timescale 1ns/1ps; \
+  for file in $(1); do echo "-v $$file"; done; \
+  for file in $(2); do echo "$$file"; done
+unit-verilator: unit_command = sh -c '$(VERILATOR) --binary --timing --top-module $(1) -f $(2) \
+  --Mdir $(UNIT_VERILATOR)/obj -o sim -j 3 --build-jobs 3 -MAKEFLAGS -s \
+  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+  -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY \
+  && $(UNIT_VERILATOR)/obj/sim +verilator+error+limit+1000000000'
+unit-verilator:
+	@test -f $(UNIT_MISSES) || { echo "FAIL  no list of misses $(UNIT_MISSES)"; exit 1; }
+	@command -v $(VERILATOR) > /dev/null || { echo "FAIL  no $(VERILATOR) on the PATH"; exit 1; }
+	@$(call unit_run,evcat_quad_engine,$(UNIT_RTL),$(UNIT_VERILATOR),$(UNIT_MISSES)); exit $$status

@@ -49,12 +49,60 @@ miss in 12,858 events an engine, and ``make unit-selftest`` shows it
 failing on a copy with the enable tied to 1.
 
 The unit benches run in the simulator alone, so the engine bench was also
-built in Verilator by hand. There the gating check found no miss on the
-RTL and 31,234 on the copy with the enable tied to 1, as in the simulator.
-The bench as a whole fails in Verilator, though, on its older check of the
-surface's initial writes (stamp 0x405A where the simulator gives 0x4000,
-for each of the 1,024 words after each of the 52 lane resets). That check
-and its difference between the simulators were not looked into further.
+built in Verilator 5.046. There the gating check found no miss on the RTL
+and 31,234 on the copy with the enable tied to 1, as in the simulator.
+
+Initial writes in Verilator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench first failed in Verilator on its older check of the surface's
+initial writes, with stamp 0x405A where the simulator gave 0x4000, for each
+of the 1,024 words after each of the 52 lane resets. The difference came
+from the bench. Its initial block set the time with a blocking update and
+the time's valid flag with a nonblocking assignment, both at a rising edge.
+In the simulator the scheduler's reference time took the new time at that
+same edge and saw the flag one cycle later, which the decoder never does,
+because it sets both from registers at one edge. Verilator runs a
+nonblocking assignment in an initial block as a blocking one (its
+INITIALDLY warning), so there the flag came with the time, and the stamp
+was the reference time of the cycle before (0x5A, the last event's time)
+minus 16,384. A module of one flop and one such assignment shows the same
+difference in Verilator, while the simulator and Icarus Verilog keep the
+standard's order.
+
+The bench now sets copies of its inputs, which reach the design on the
+falling edge, with the time and its flag together. Both simulators then
+give the same verdict, and it is a fault of the RTL:
+
+==================================  =============================  =============================
+Engine unit bench                   Simulator                      Verilator 5.046
+==================================  =============================  =============================
+inputs set at the rising edge       pass                           53,248 errors, stamp 0x405A
+inputs set on the falling edge      53,248 errors, stamp 0x405A    53,248 errors, stamp 0x405A
+==================================  =============================  =============================
+
+Every error is an initial write, and the first is the same in both
+(``data 80b480b480b480b4, expected 8000800080008000``). The scheduler takes
+the initial stamp from its reference time, which follows the decoder's time
+a cycle late, so the surface gets the time before the first TIME word minus
+16,384, where the interface page (Time surface) asks for that word's time
+minus 16,384. The partition bench's lane_reset run, repeated in the
+simulator with a probe on the scheduler, shows it with the real decoder.
+After the first TIME word (0x60C8) the banks are written with 0x8000, stamp
+0x4000 instead of 0x40C8, and the same happens after each of the five lane
+resets. Nothing changes at the ports, because the first TIME word clears the
+upper time bits, so either stamp is at least 16,384 ticks old, stale for
+every AGE_LIMIT, and the first sweep restamps every such pixel.
+
+The RTL stays as it is for the release. The engine bench is listed in
+``tb/unit/misses.txt`` with this reason, and a listed bench must now end on
+its own BENCH FAIL line, so a build error or a crash still fails ``make
+unit``. Its gate fault in ``make unit-selftest`` must show in the gating
+check's own count, which it does (15,617 misses an engine). ``make
+unit-verilator`` builds and runs the bench in Verilator with the same
+verdict, in about three minutes, outside CI. The other unit benches have
+not been built in Verilator, and several of them set inputs with
+nonblocking assignments from an initial block in the same way.
 
 Survivors
 ---------

@@ -5,12 +5,16 @@ MODEL_OUT := build/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
-# The surface model runs once for each column phase, and once on the
+# The surface model runs once for each column phase, twice with every
+# phase mixed from event to event on a smaller surface, and once on the
 # directed trace of faults 2 and 3 at phase 2, where the RTL hits it.
 MODEL_COLUMNS := 0 1 2 3
-MODEL_RUNS := $(foreach c,$(MODEL_COLUMNS),surface_column$(c)) surface_trace packets
+MODEL_MIXED := surface_mixed_banks surface_mixed_pixels
+MODEL_RUNS := $(foreach c,$(MODEL_COLUMNS),surface_column$(c)) $(MODEL_MIXED) surface_trace packets
 
 MODEL_FAULTS_surface_column2 := 1 2 3 4 5 6 7 8 9 10
+MODEL_FAULTS_surface_mixed_banks := 1 2 3 4 5 6 7 8 9 10
+MODEL_FAULTS_surface_mixed_pixels := 1 2 3 4 5 6 7 8 9 10
 MODEL_FAULTS_surface_trace := 2 3
 MODEL_FAULTS_packets := 1 2 3 4 5
 
@@ -21,14 +25,27 @@ model: $(foreach r,$(MODEL_RUNS),$(MODEL_OUT)/$(r).log)
 $(MODEL_OUT):
 	mkdir -p $@
 
-# Each variant changes one constant line and must find it.
+# Each variant changes constant lines and must find every one of them.
+# COLUMNS holds one bit per column phase.
 $(MODEL_OUT)/surface_column%.m: $(MODEL_SRC)/surface.m | $(MODEL_OUT)
-	sed 's/^  COLUMN: 1;/  COLUMN: $*;/' $< > $@
-	grep -q '^  COLUMN: $*;' $@
+	sed "s/^  COLUMNS: 2;/  COLUMNS: $$((1 << $*));/" $< > $@
+	grep -q "^  COLUMNS: $$((1 << $*));" $@
+
+# one pixel in each of the two data words
+$(MODEL_OUT)/surface_mixed_banks.m: $(MODEL_SRC)/surface.m | $(MODEL_OUT)
+	sed -e 's/^  COLUMNS: 2;/  COLUMNS: 15;/' -e 's/^  PIXELS_PER_WORD: 2;/  PIXELS_PER_WORD: 1;/' $< > $@
+	grep -q '^  COLUMNS: 15;' $@
+	grep -q '^  PIXELS_PER_WORD: 1;' $@
+
+# one data word of two pixels, on bank 0
+$(MODEL_OUT)/surface_mixed_pixels.m: $(MODEL_SRC)/surface.m | $(MODEL_OUT)
+	sed -e 's/^  COLUMNS: 2;/  COLUMNS: 15;/' -e 's/^  DATA_BANKS: 2;/  DATA_BANKS: 1;/' $< > $@
+	grep -q '^  COLUMNS: 15;' $@
+	grep -q '^  DATA_BANKS: 1;' $@
 
 $(MODEL_OUT)/surface_trace.m: $(MODEL_SRC)/surface.m | $(MODEL_OUT)
-	sed -e 's/^  COLUMN: 1;/  COLUMN: 2;/' -e 's/^  TRACE: 0;/  TRACE: 1;/' $< > $@
-	grep -q '^  COLUMN: 2;' $@
+	sed -e 's/^  COLUMNS: 2;/  COLUMNS: 4;/' -e 's/^  TRACE: 0;/  TRACE: 1;/' $< > $@
+	grep -q '^  COLUMNS: 4;' $@
 	grep -q '^  TRACE: 1;' $@
 
 $(MODEL_OUT)/packets.m: $(MODEL_SRC)/packets.m | $(MODEL_OUT)
@@ -56,10 +73,12 @@ $(MODEL_OUT)/%.log: $(MODEL_OUT)/%.verifier
 
 # Every fault variant must fail, to show that the checks can fail. The
 # surface faults run at phase 2, because at phases 0 and 1 no read in cycle
-# 7 meets a write-back on its bank and fault 2 passes.
-MODEL_VARIANTS := $(foreach m,surface_column2 surface_trace packets,$(foreach f,$(MODEL_FAULTS_$(m)),$(m)_fault$(f)))
+# 7 meets a write-back on its bank and fault 2 passes, and in both mixed
+# runs.
+MODEL_FAULT_RUNS := surface_column2 $(MODEL_MIXED) surface_trace packets
+MODEL_VARIANTS := $(foreach m,$(MODEL_FAULT_RUNS),$(foreach f,$(MODEL_FAULTS_$(m)),$(m)_fault$(f)))
 
-model-faults: $(MODEL_OUT)/surface_column2.m $(MODEL_OUT)/surface_trace.m $(MODEL_OUT)/packets.m
+model-faults: $(foreach m,$(MODEL_FAULT_RUNS),$(MODEL_OUT)/$(m).m)
 	@set -e; for variant in $(MODEL_VARIANTS); do \
 	  model=$${variant%_fault*}; fault=$${variant##*_fault}; \
 	  base=$(MODEL_OUT)/$$variant; \

@@ -30,7 +30,10 @@ const
   COMPUTE: 11;
   RETIRE: 18;
   PATCH_HOLD: 16;
-  COLUMN: 1;
+
+  -- Each event takes one of the column phases in COLUMNS (bit q for phase
+  -- q), chosen at its admission.
+  COLUMNS: 2;
 
   -- A scrubber read has its data in the register at the bank pins two
   -- cycles later, so its write can follow four cycles after the read.
@@ -47,6 +50,7 @@ type
   slot_t: 1 .. 7;
   count_t: 0 .. RETIRE;
   engine_t: 0 .. ENGINES - 1;
+  column_t: 0 .. 3;
   flight_t: 0 .. FLIGHT - 1;
 
   -- a surface pixel: the version of the last event write, and whether the
@@ -69,6 +73,7 @@ type
     count: count_t;
     engine: engine_t;
     pixel: pixel_t;
+    column: column_t;
     version: version_t;
     last_first: boolean;
     under: reference_value;
@@ -156,9 +161,8 @@ begin
 end;
 
 -- A word is read only if a circle or the 5 x 5 uses one of its pixels at
--- the column phase, which leaves 6, 5, 5 and 5 reads on the own bank and
--- the next three. Reading all 27 words gives 7, 7, 6 and 7. Every event
--- has column phase COLUMN, which keeps the state space in bounds.
+-- the event's column phase, which leaves 6, 5, 5 and 5 reads on the own
+-- bank and the next three. Reading all 27 words gives 7, 7, 6 and 7.
 function slot_read(e: event_t; b: bank_t; slot: slot_t): boolean;
 var k: bank_t;
 var dy: -5 .. 4;
@@ -186,9 +190,9 @@ begin
   if dw = 0 then
     return true;
   elsif dw < 0 then
-    return extent >= COLUMN + 1;
+    return extent >= e.column + 1;
   else
-    return extent >= 4 - COLUMN;
+    return extent >= 4 - e.column;
   endif;
 end;
 
@@ -216,6 +220,16 @@ begin
     endif;
   endfor;
   error "modeled word has no read slot";
+end;
+
+function column_in_run(c: column_t): boolean;
+begin
+  switch c
+  case 0: return COLUMNS % 2 = 1;
+  case 1: return COLUMNS / 2 % 2 = 1;
+  case 2: return COLUMNS / 4 % 2 = 1;
+  else return COLUMNS / 8 % 2 = 1;
+  endswitch;
 end;
 
 -- Faults 9 and 10 leave the forward and the window entry at their 1.0 cycles.
@@ -276,7 +290,7 @@ begin
   owner[b] := who;
 end;
 
-procedure admit(target: pixel_t; jump: boolean; last_first: boolean);
+procedure admit(target: pixel_t; jump: boolean; last_first: boolean; column: column_t);
 var f: flight_t;
 begin
   if frame_cycle != 0 then
@@ -299,6 +313,7 @@ begin
   flight[f].engine := next_engine;
   flight[f].pixel := target;
   flight[f].last_first := last_first;
+  flight[f].column := column;
   flight[f].under := reference[target];
   flight[f].stale_pending := false;
   flight[f].stale_held := false;
@@ -363,7 +378,8 @@ begin
   endif;
 end;
 
-procedure cycle(admitting: boolean; target: pixel_t; jump: boolean; last_first: boolean);
+procedure cycle(admitting: boolean; target: pixel_t; jump: boolean; last_first: boolean;
+                column: column_t);
 var owner: array [bank_t] of owner_t;
 var p: pixel_t;
 var w: word_t;
@@ -376,7 +392,7 @@ begin
   endfor;
 
   if admitting then
-    admit(target, jump, last_first);
+    admit(target, jump, last_first, column);
   endif;
 
   -- initialization, every bank at once
@@ -543,6 +559,7 @@ begin
     if flight[f].live then
       if flight[f].count = 7 then
         undefine flight[f].last_first;
+        undefine flight[f].column;
         undefine flight[f].under;
       endif;
       if flight[f].count = retire_cycle() then
@@ -626,6 +643,7 @@ begin
     undefine flight[f].pixel;
     undefine flight[f].version;
     undefine flight[f].last_first;
+    undefine flight[f].column;
     undefine flight[f].under;
     undefine flight[f].stale_pending;
     undefine flight[f].stale_load;
@@ -683,17 +701,17 @@ rule "cycle"
 ==>
 begin
   step_script();
-  cycle(false, 0, false, false);
+  cycle(false, 0, false, false, 0);
 end;
 
-ruleset target: pixel_t; jump: boolean; last_first: boolean do
+ruleset target: pixel_t; jump: boolean; last_first: boolean; column: column_t do
   rule "cycle with admission"
-    frame_cycle = 0 & (phase = READY | FAULT = 6)
+    frame_cycle = 0 & (phase = READY | FAULT = 6) & column_in_run(column)
     & (TRACE = 0 | (script != 0 & target = script - 1 & jump = (script = 1) & !last_first))
   ==>
   begin
     step_script();
-    cycle(true, target, jump, last_first);
+    cycle(true, target, jump, last_first, column);
   end;
 end;
 

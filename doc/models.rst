@@ -9,10 +9,11 @@ FIFO that can be rolled back and reset from either side. Both are
 model-checked with Murphi before their RTL is written. The models live in
 ``model/murphi/`` and ``make model`` builds and runs them (rumur, then the
 C compiler with ``-O2 -mcx16``, four threads, five minutes at most each).
-The surface model runs once for each column phase and once on a directed
-trace, and ``make model`` fails if any run finds an error, misses a cover
-or runs past its five minutes. ``make model-faults`` runs every fault
-variant and passes only if each one fails a check.
+The surface model runs once for each column phase, twice on a smaller
+surface with the phase chosen afresh for every event, and once on a
+directed trace, and ``make model`` fails if any run finds an error, misses
+a cover or runs past its five minutes. ``make model-faults`` runs every
+fault variant and passes only if each one fails a check.
 
 Surface pipeline model
 ----------------------
@@ -32,9 +33,9 @@ frame cycle            0 to 7
 slot owner             per bank and cycle: initialization, write-back, patch
                        read, scrubber or free; a second claim is an error
 events in flight       three entries, each with its cycle counter (0 to 18),
-                       engine, pixel, the version it writes, the value it
-                       replaces, and for a stale bank read the cycle of its
-                       load and whether the patch register holds it
+                       engine, pixel, column phase, the version it writes, the
+                       value it replaces, and for a stale bank read the cycle
+                       of its load and whether the patch register holds it
 hazard window          the event admitted eight cycles before a new one, kept
                        until that event's cycle 18
 scrubber, per bank     idle or holding a word: address, the pixels read, the
@@ -53,11 +54,13 @@ scrubber, but no data. An interior patch that reads only the words the two
 circles and the 5 x 5 use puts 6, 5, 5 and 5 reads on its own bank and the
 next three (21 reads, for every column modulo 4). Each class keeps the
 fixed row slots of the scheduler, and an unused word leaves its slot empty.
-All events of a run have one column phase q = x mod 4, the constant
-``COLUMN``, and ``make model`` runs the model for q = 0, 1, 2 and 3 in
-turn. The phase decides which read slots each class leaves free. The
-table gives them as the RTL's read table has them for an interior event
-(the frame's cycle 0 belongs to the write-back on the bank that takes it):
+Each event takes its column phase q = x mod 4 at admission from the phases
+that the run allows (the constant ``COLUMNS``, one bit a phase), and
+``make model`` runs the model for q = 0, 1, 2 and 3 alone and twice with
+all four phases allowed. The phase decides which read slots each class
+leaves free. The table gives them as the RTL's read table has them for an
+interior event (the frame's cycle 0 belongs to the write-back on the bank
+that takes it):
 
 =====  ==========  ==========  ==========  ==========
 q      Class 0     Class 1     Class 2     Class 3
@@ -71,6 +74,26 @@ q      Class 0     Class 1     Class 2     Class 3
 Each event chooses whether the modeled word takes the first or the last
 read slot of its bank. The own bank's last read is in cycle 7 at every
 phase, and its load meets the forward in cycle 10.
+
+With one phase in a run, every frame leaves the same slots free, so a
+scrubber that reads late in one frame meets the same slots in the next. In
+the mixed runs each event may take any phase, so the free slots change
+from frame to frame and the scrubber's read and write, the write-back in
+cycle 0 and the next frame's reads can belong to events of different
+phases. For example, an event at phase 0 writes back in cycle 0 of a frame
+at phase 2 while the scrubber of its bank holds a word read in the frame
+before, and the scrubber must find its write slot among those that the
+phase 2 event leaves free. The full surface is too large for this. A run
+with phases 0 and 2 alone had reached nearly 50 million states after eight
+minutes at three threads and was still growing, so each mixed run cuts the
+surface down in its own way:
+
+================  ==========================================================
+Run               Surface
+================  ==========================================================
+mixed, two banks  one pixel in each of the two data words, on banks 0 and 1
+mixed, one bank   one data word of two pixels, on bank 0
+================  ==========================================================
 
 Time is abstracted to one bit per pixel: an event may arrive one age limit
 or more after the one before it, which makes every pixel stale relative to
@@ -163,12 +186,13 @@ Counterexamples and directed tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The design produced no counterexample. Each fault variant below fails at
-phase 2, and the last column gives the directed test that its trace leads
-to. At phases 0 and 1 fault 2 passes, because with every event at one of
-those phases no scrubber read in cycle 7 meets a write-back on its bank.
-The other faults fail at every phase. Coordinates are quadrant coordinates,
-cycles count from the first admission, and AGE_LIMIT and FRESH_WINDOW keep
-their reset values unless stated.
+phase 2 and in both mixed runs, and the last column gives the directed
+test that its trace leads to. At phases 0 and 1 fault 2 passes, because
+with every event at one of those phases no scrubber read in cycle 7 meets
+a write-back on its bank. The other faults fail at every phase.
+Coordinates are quadrant coordinates, cycles count from the first
+admission, and AGE_LIMIT and FRESH_WINDOW keep their reset values unless
+stated.
 
 =====  ================================  ============================================  ===============================================================
 Fault  Variant                           Check that fails                              Directed test
@@ -247,18 +271,23 @@ What the surface model leaves out
 The model has two data words and one address per bank, so the scrubber's
 address compare is only checked on the pixel within the word. Events write
 pixels on banks 0 and 1 only, and the bank map treats the other two the
-same way. Each run gives every event one column phase, so the four runs
-together cover the read slots of every phase, but no run has events of two
-phases in flight together (for example the write-back of an event at phase
-0 in the frame of one at phase 2). Patches at the quadrant edge read fewer
-words and only free more slots, so they are not modeled. The model's
-scrubber always spends its write slot, where the RTL skips the write of a
-word with no stale pixel and drops it when write-backs have taken every
-stale pixel out of the mask. Timestamps, polarity, the wrap and the corner
-and flow arithmetic are abstracted to versions and one stale bit, so the
-restamp value itself (time minus 16,384) is argued above, not checked.
-ENGINES = 1 and 3 are not modeled. The lane FIFO, decoder and expander are
-reduced to the admission choice, and a lane reset is a single step.
+same way. The four single-phase runs cover the read slots of every phase
+on this surface, but no event in them meets an event of another phase. The
+mixed runs do, each on a smaller surface. With one pixel a word, no
+write-back lands on the other pixel of the scrubber's word, so the
+scrubber's write mask is checked only for a whole word. With one data
+bank, every event's own bank is bank 0 and data moves only through class 0
+reads, so a write-back is never read back by a later event as class 1
+to 3. No run has mixed phases on the full surface. Patches at the quadrant
+edge read fewer words and only free more slots, so they are not modeled.
+The model's scrubber always spends its write slot, where the RTL skips the
+write of a word with no stale pixel and drops it when write-backs have
+taken every stale pixel out of the mask. Timestamps, polarity, the wrap
+and the corner and flow arithmetic are abstracted to versions and one
+stale bit, so the restamp value itself (time minus 16,384) is argued
+above, not checked. ENGINES = 1 and 3 are not modeled. The lane FIFO,
+decoder and expander are reduced to the admission choice, and a lane reset
+is a single step.
 
 Packet model
 ------------
@@ -408,25 +437,30 @@ file are not modeled.
 Runs
 ----
 
-==============  ===========  ============  =======  ========================  ===========================================
-Run             States       Rules fired   Time     Result                    Leaves out
-==============  ===========  ============  =======  ========================  ===========================================
-surface, q = 0  31,227,084   68,989,080    195 s    no error                  events at phases 1 to 3
-surface, q = 1  15,855,384   34,416,816    99 s     no error                  events at phases 0, 2 and 3
-surface, q = 2  16,460,376   36,071,856    100 s    no error                  events at phases 0, 1 and 3
-surface, q = 3  25,547,202   56,969,988    165 s    no error                  events at phases 0 to 2
-surface, trace  448          456           0 s      no error                  every input but the trace, lane resets
-packets         9,348,512    26,764,384    59 s     no error, liveness holds  as listed for the packet model
-==============  ===========  ============  =======  ========================  ===========================================
+=========================  ===========  ============  =======  ========================  ===========================================
+Run                        States       Rules fired   Time     Result                    Leaves out
+=========================  ===========  ============  =======  ========================  ===========================================
+surface, q = 0             31,227,084   68,989,080    195 s    no error                  events at phases 1 to 3
+surface, q = 1             15,855,384   34,416,816    99 s     no error                  events at phases 0, 2 and 3
+surface, q = 2             16,460,376   36,071,856    100 s    no error                  events at phases 0, 1 and 3
+surface, q = 3             25,547,202   56,969,988    165 s    no error                  events at phases 0 to 2
+surface, mixed, two banks  13,731,342   32,248,284    123 s    no error                  the second pixel of each word
+surface, mixed, one bank   15,241,812   35,902,248    126 s    no error                  data on banks 1 to 3
+surface, trace             448          456           0 s      no error                  every input but the trace, lane resets
+packets                    9,348,512    26,764,384    59 s     no error, liveness holds  as listed for the packet model
+=========================  ===========  ============  =======  ========================  ===========================================
 
 Every surface run also leaves out what is listed for the surface model
-above, and no run mixes phases. The progress check of these runs counts
-scrubber accesses in fixed pairs of frames. The same model with the check
-over every two frames in a row passed once at each phase, with 52.6, 22.7,
-22.7 and 30.1 million states in 308, 133, 121 and 166 s for q = 0 to 3.
-Phase 0 ran past the five-minute limit, so ``make model`` keeps the fixed
-pairs.
+above. The progress check counts scrubber accesses in fixed pairs of
+frames. The same model with the check over every two frames in a row
+passed once at each single phase, with 52.6, 22.7, 22.7 and 30.1 million
+states in 308, 133, 121 and 166 s for q = 0 to 3. Phase 0 ran past the
+five-minute limit, so ``make model`` keeps the fixed pairs. The mixed runs
+have not been tried with that check.
 
-Times are wall-clock with four threads on a shared machine, so they vary
-by about a third between runs. Every fault variant fails within a second,
-after at most about 100,000 states.
+Times are wall-clock on a shared machine, with four threads for the
+single-phase, trace and packet runs and three for the mixed runs, so they
+vary by about a third between runs. At three threads under a load of about
+ten, q = 0 ran past the five minutes, while q = 1 to 3 took 153, 161 and
+268 s with the same states and rules as in the table. Every fault variant
+fails within a second, after at most about 150,000 states.

@@ -268,7 +268,8 @@ not in the review. It is kept here with the others.
 
 Release 1.2 changed the sender model, the constraints and the budgets
 derived from them, not the architecture, and its plan had no review of its
-own. Two faults in the earlier plans turned up while it was closed.
+own. Two faults in the earlier plans turned up while it was closed, and a
+third, in the RTL, after its closing run.
 
 .. list-table::
    :header-rows: 1
@@ -303,5 +304,24 @@ own. Two faults in the earlier plans turned up while it was closed.
      - ``func`` drops setup on the SCD pins that latches on ``core_clk``
        and its divided clocks feed, listed by query, and keeps their hold.
      - Chip bench run ``scan_noise`` and ``make scan-noise`` on the routed
-       netlists (the chains carry no data while ``scan_en`` is 0); flat
-       timing and sign-off at both senders.
+       netlists (the chains carry no data while ``scan_en`` is 0);
+       ``make lockup-sce`` on the routed chip (each excepted flop's SCE
+       reaches the ``scan_en`` pad through buffers and inverters only, and
+       its next state ignores SCD while SCE is 0); flat timing and sign-off
+       at both senders.
+   * - 18
+     - After a reset the surface is to be written with the first TIME
+       word's time minus 16,384. The scheduler takes the stamp from its
+       reference time, which follows the decoder's time a cycle late, so
+       it writes the time before that word (0 after the reset, stamp
+       0x4000). The engine unit bench passed only through a race in its
+       own drive of the time and its valid flag.
+     - low
+     - Open. The stamp is at most 4,095 ticks older than the
+       specification's, so every pixel is still stale (AGE_LIMIT is below
+       16,384) and the first sweep, within 4,096 cycles, restamps it long
+       before it could wrap to fresh. No port shows the difference. Taking
+       the stamp from the decoder's time at the start of initialization
+       would meet the specification, at the next RTL change.
+     - Engine unit bench, listed as a miss in both simulators (``make
+       unit``, ``make unit-verilator``).

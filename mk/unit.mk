@@ -171,26 +171,45 @@ unit-selftest:
 	  fi
 
 # Second simulator
-# The engine bench also runs in Verilator, with the same verdict and list of
-# misses. It stays out of CI because the build takes about three minutes.
-# The C++ is compiled without optimization, since the bench's initial block
-# becomes one very large function that GCC had not finished optimizing after
-# half an hour. A nonblocking assignment in an initial block is an error
-# here, because Verilator 5.046 runs it as a blocking one.
+# The unit benches also run in Verilator, with the same verdict and list of
+# misses. UNIT_VERILATOR_BENCHES picks the benches (all by default), and each
+# gets its own build folder. The run stays out of CI because it takes about
+# six minutes, half of it for the engine bench. The C++ is compiled without
+# optimization, since the engine bench's initial block becomes one very
+# large function that GCC had not finished optimizing after half an hour. A
+# nonblocking assignment in an initial block or its tasks is an error here,
+# because Verilator 5.046 runs it as a blocking one, which races the design
+# at a clock edge.
 VERILATOR := verilator
+VERILATOR_JOBS := 2
 UNIT_VERILATOR := $(UNIT)/verilator
+UNIT_VERILATOR_BENCHES := $(UNIT_BENCHES)
 
 .PHONY: unit-verilator
 unit-verilator: UNIT_WALL := 900
 unit-verilator: unit_options = echo --timescale 1ns/1ps; \
   for file in $(1); do echo "-v $$file"; done; \
   for file in $(2); do echo "$$file"; done
-unit-verilator: unit_command = sh -c '$(VERILATOR) --binary --timing --top-module $(1) -f $(2) \
-  --Mdir $(UNIT_VERILATOR)/obj -o sim -j 3 --build-jobs 3 -MAKEFLAGS -s \
+unit-verilator: unit_command = sh -c '$(VERILATOR) --binary --timing --top-module "$$0" -f "$$1" \
+  --Mdir "$${1%/*}/obj" -o sim -j $(VERILATOR_JOBS) --build-jobs $(VERILATOR_JOBS) -MAKEFLAGS -s \
   -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
   -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY \
-  && $(UNIT_VERILATOR)/obj/sim +verilator+error+limit+1000000000'
+  && "$${1%/*}/obj/sim" +verilator+error+limit+1000000000' $(1) $(2)
 unit-verilator:
 	@test -f $(UNIT_MISSES) || { echo "FAIL  no list of misses $(UNIT_MISSES)"; exit 1; }
 	@command -v $(VERILATOR) > /dev/null || { echo "FAIL  no $(VERILATOR) on the PATH"; exit 1; }
-	@$(call unit_run,evcat_quad_engine,$(UNIT_RTL),$(UNIT_VERILATOR),$(UNIT_MISSES)); exit $$status
+	@test -n "$(strip $(UNIT_VERILATOR_BENCHES))" || { echo "FAIL  no bench named in UNIT_VERILATOR_BENCHES"; exit 1; }
+	@unknown=$$(printf '%s\n' $(UNIT_VERILATOR_BENCHES) | grep -vxF "$$(printf '%s\n' $(UNIT_BENCHES))"); \
+	  [ -z "$$unknown" ] || { echo "FAIL  no such unit bench: $$unknown"; exit 1; }
+	@passed=0; failed=0; missed=0; \
+	for bench in $(UNIT_VERILATOR_BENCHES); do \
+	  $(call unit_run,$${bench},$(UNIT_RTL),$(UNIT_VERILATOR)/$${bench},$(UNIT_MISSES)); \
+	  case $$result in \
+	    PASS) passed=$$((passed + 1)) ;; \
+	    MISS) missed=$$((missed + 1)) ;; \
+	    *) failed=$$((failed + 1)) ;; \
+	  esac; \
+	done; \
+	echo "unit-verilator: $$passed passed, $$failed failed"; \
+	[ $$missed -eq 0 ] || echo "unit-verilator: $$missed listed as misses in $(UNIT_MISSES)"; \
+	[ $$failed -eq 0 ]

@@ -29,6 +29,25 @@ module evcat_quad_ports_tb;
     always #3.2 core_clk = ~core_clk;
     always #10 lane_clk = ~lane_clk;
 
+    // Register port inputs
+    // The tasks set these copies at a rising edge of core_clk, and the port
+    // follows on the falling edge after it, so that the design never sees a
+    // change at the edge where a task made it. Verilator runs a nonblocking
+    // assignment in an initial block as a blocking one.
+    logic        next_rst_n = 1'b0;
+    logic        next_cfg_wr = 1'b0;
+    logic        next_cfg_rd = 1'b0;
+    logic [3:0]  next_cfg_addr = '0;
+    logic [15:0] next_cfg_wdata = '0;
+
+    always @(negedge core_clk) begin
+        rst_n <= next_rst_n;
+        cfg_wr <= next_cfg_wr;
+        cfg_rd <= next_cfg_rd;
+        cfg_addr <= next_cfg_addr;
+        cfg_wdata <= next_cfg_wdata;
+    end
+
     // Watchdog
     initial begin
         #1ms;
@@ -129,19 +148,19 @@ module evcat_quad_ports_tb;
 
     task automatic write_register(logic [3:0] addr, logic [15:0] value);
         @(posedge core_clk);
-        cfg_wr <= 1'b1;
-        cfg_addr <= addr;
-        cfg_wdata <= value;
+        next_cfg_wr = 1'b1;
+        next_cfg_addr = addr;
+        next_cfg_wdata = value;
         @(posedge core_clk);
-        cfg_wr <= 1'b0;
+        next_cfg_wr = 1'b0;
     endtask
 
     task automatic read_register(logic [3:0] addr, logic [31:0] expected, string name);
         @(posedge core_clk);
-        cfg_rd <= 1'b1;
-        cfg_addr <= addr;
+        next_cfg_rd = 1'b1;
+        next_cfg_addr = addr;
         @(posedge core_clk);
-        cfg_rd <= 1'b0;
+        next_cfg_rd = 1'b0;
         @(posedge core_clk);
         #1;
         if (stat_rdata !== expected) begin
@@ -167,7 +186,7 @@ module evcat_quad_ports_tb;
     initial begin
         model = new();
         #400;
-        rst_n = 1'b1;
+        next_rst_n = 1'b1;
         repeat (10) @(posedge core_clk);
 
         // register port
@@ -181,13 +200,13 @@ module evcat_quad_ports_tb;
 
         // a read in the cycle of a write returns the old value
         @(posedge core_clk);
-        cfg_wr <= 1'b1;
-        cfg_rd <= 1'b1;
-        cfg_addr <= 4'h2;
-        cfg_wdata <= 16'd1200;
+        next_cfg_wr = 1'b1;
+        next_cfg_rd = 1'b1;
+        next_cfg_addr = 4'h2;
+        next_cfg_wdata = 16'd1200;
         @(posedge core_clk);
-        cfg_wr <= 1'b0;
-        cfg_rd <= 1'b0;
+        next_cfg_wr = 1'b0;
+        next_cfg_rd = 1'b0;
         @(posedge core_clk);
         #1;
         if (stat_rdata !== 32'd1000) begin

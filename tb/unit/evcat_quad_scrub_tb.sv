@@ -31,6 +31,29 @@ module evcat_quad_scrub_tb;
 
     always #3.2 clk = ~clk;
 
+    // Design inputs
+    // The tasks set these copies at a rising edge, and the inputs follow on
+    // the falling edge after it, so that the design never sees a change at
+    // the edge where a task made it. Verilator runs a nonblocking assignment
+    // in an initial block as a blocking one.
+    logic        next_rst_n = 1'b0;
+    logic        next_event_valid = 1'b0;
+    logic [5:0]  next_event_x = '0;
+    logic [5:0]  next_event_y = '0;
+    logic [14:0] next_event_t = '0;
+    logic [14:0] next_now_time = 15'd1000;
+    logic        next_now_time_valid = 1'b0;
+
+    always @(negedge clk) begin
+        rst_n <= next_rst_n;
+        event_valid <= next_event_valid;
+        event_x <= next_event_x;
+        event_y <= next_event_y;
+        event_t <= next_event_t;
+        now_time <= next_now_time;
+        now_time_valid <= next_now_time_valid;
+    end
+
     // Watchdog
     initial begin
         #1ms;
@@ -164,16 +187,19 @@ module evcat_quad_scrub_tb;
         last_scrub_read_pointer = scrub_pointer;
     end
 
+    // The event takes the time now at the port. When a second show follows
+    // at the edge where the first was taken, that is still the first
+    // event's time.
     task automatic show(int x, int y);
-        event_x <= 6'(x);
-        event_y <= 6'(y);
-        event_t <= now_time;
-        event_valid <= 1'b1;
+        next_event_x = 6'(x);
+        next_event_y = 6'(y);
+        next_event_t = now_time;
+        next_event_valid = 1'b1;
         @(posedge clk);
         while (!event_take)
             @(posedge clk);
-        event_valid <= 1'b0;
-        now_time <= now_time + 15'd1;
+        next_event_valid = 1'b0;
+        next_now_time = next_now_time + 15'd1;
     endtask
 
     task automatic wait_frame(int value);
@@ -199,9 +225,9 @@ module evcat_quad_scrub_tb;
 
     initial begin
         repeat (5) @(posedge clk);
-        rst_n <= 1'b1;
+        next_rst_n = 1'b1;
         repeat (5) @(posedge clk);
-        now_time_valid <= 1'b1;
+        next_now_time_valid = 1'b1;
         while (!surface_ready)
             @(posedge clk);
 

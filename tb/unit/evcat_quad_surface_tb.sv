@@ -40,7 +40,18 @@ module evcat_quad_surface_tb;
     end
 
     longint true_now = 0;
-    wire [14:0] now_time = true_now[14:0];
+    logic [14:0] now_time = '0;
+
+    // Design inputs
+    // The initial block sets these copies and the time at a rising edge, and
+    // the inputs follow on the falling edge after it (the last block of the
+    // module), so that the design never sees a change at the edge where the
+    // initial block made it. Verilator runs
+    // a nonblocking assignment in an initial block as a blocking one, and the
+    // time is a blocking update anyway.
+    logic        next_rst_n = 1'b0;
+    logic        next_lane_reset = 1'b0;
+    logic        time_known = 1'b0;
 
     evcat_quad_surface #(
         .ENGINES(ENGINES)
@@ -219,7 +230,7 @@ module evcat_quad_surface_tb;
     initial begin
         model = new();
         repeat (5) @(posedge clk);
-        rst_n <= 1'b1;
+        next_rst_n = 1'b1;
 
         // no admission before the first time
         true_now = 5000;
@@ -229,7 +240,7 @@ module evcat_quad_surface_tb;
             $error("event admitted before the surface was initialized");
             errors++;
         end
-        now_time_valid <= 1'b1;
+        time_known = 1'b1;
         wait_ready();
         $display("surface ready at cycle %0d", cycle);
         drain();
@@ -308,23 +319,27 @@ module evcat_quad_surface_tb;
             push(($urandom_range(0, 15)) + 20, ($urandom_range(0, 15)) + 20, t, 1);
         end
         repeat (60) @(posedge clk);
-        lane_reset <= 1'b1;
-        now_time_valid <= 1'b0;
+        next_lane_reset = 1'b1;
+        time_known = 1'b0;
         repeat (2) @(posedge clk);
+
+        // The lane stand-in runs at the rising edge, so the queues are
+        // emptied and the shown event withdrawn on the falling edge after it.
+        @(negedge clk);
         model.reset();
         pending.delete();
         taken.delete();
-        event_valid <= 1'b0;
+        event_valid = 1'b0;
         repeat (32) @(posedge clk);
         if (surface_ready) begin
             $error("surface ready during a lane reset");
             errors++;
         end
-        lane_reset <= 1'b0;
+        next_lane_reset = 1'b0;
         repeat (10) @(posedge clk);
         t = t + 100;
         true_now = t;
-        now_time_valid <= 1'b1;
+        time_known = 1'b1;
         wait_ready();
         for (int i = 0; i < 200; i++) begin
             t = t + $urandom_range(0, 2);
@@ -359,6 +374,17 @@ module evcat_quad_surface_tb;
             $fatal(1, "%0d errors", errors);
         end
         $finish;
+    end
+
+    // Input drive
+    // Each process takes its random seed in the order of declaration, so
+    // this block stands after the initial block to leave the stimulus its
+    // own seed.
+    always @(negedge clk) begin
+        rst_n <= next_rst_n;
+        lane_reset <= next_lane_reset;
+        now_time <= true_now[14:0];
+        now_time_valid <= time_known;
     end
 
 endmodule

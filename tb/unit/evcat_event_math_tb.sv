@@ -586,10 +586,14 @@ module evcat_event_math_tb;
         fill_background();
         set_arc(3, 2, 5);
         set_arc(4, 3, 6);
+        // The reset ends on the falling edge after the start is registered,
+        // so that the start reaches the design at the first rising edge out
+        // of reset. A release at that rising edge itself would race the
+        // design's flops.
         fork
             run_event(8);
             begin
-                @(posedge clk);
+                @(negedge clk);
                 rst_n = 1'b1;
             end
         join

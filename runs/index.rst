@@ -317,3 +317,14 @@ clocks. A dash means the stage was not reached.
      - 0
      - 613,298
      - :doc:`r16-release-1.2`
+   * - R18
+     - 226a747
+     - units
+     - unit benches in the simulator and Verilator: 13 pass, 1 listed miss, same verdicts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r18-unit-benches-two-simulators`

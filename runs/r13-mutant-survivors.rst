@@ -27,7 +27,7 @@ R11                             8.97                   10.48                  28
 R12 (release, loaded machine)   7.97                   7.77                   566 s
 R13, first partition run        6.67                   6.82                   100 s
 R13, second partition run       7.16                   6.96                   104 s
-R13, third partition run       7.42                   8.56                   107 s
+R13, third partition run        7.42                   8.56                   107 s
 ==============================  =====================  =====================  ==============
 
 Every proof runs under a limit of 13 s of CPU time, and a mutant whose
@@ -100,27 +100,27 @@ its own BENCH FAIL line, so a build error or a crash still fails ``make
 unit``. Its gate fault in ``make unit-selftest`` must show in the gating
 check's own count, which it does (15,617 misses an engine). ``make
 unit-verilator`` builds and runs the bench in Verilator with the same
-verdict, in about three minutes, outside CI. The other unit benches have
-not been built in Verilator, and several of them set inputs with
-nonblocking assignments from an initial block in the same way.
+verdict, in about three minutes, outside CI. The other unit benches now run
+there too, and three of them had to be changed in the same way
+(:doc:`r18-unit-benches-two-simulators`).
 
 Survivors
 ---------
 
-======  ==================================================  =========================================
-Level   Mutant                                              Now
-======  ==================================================  =========================================
-quad    13, engine clock gate enable stuck at 1             proved equivalent in all three R13 runs;
-                                                            survives when the proof is cut off
-quad    18, count synchronizer second stage never reset     survives; unreachable under the
-                                                            interface's resets (count_sync proof)
-quad    25, ``plan_go`` with ``read_phase <= 5`` stuck at 1  survives; only the scrubber's slots change
-quad    29, read side enabled stuck at 1                    survives; unreachable under the
-                                                            interface's lane reset (lane_enable proof)
-chip    7, break detector never reset                       caught by the resets run
-chip    20, mask of key unit 19 lost                        caught by the track_search run
-chip    21, a group's second misread with key 2 ahead       caught by the track_search run
-======  ==================================================  =========================================
+======  ====================================================  =========================================
+Level   Mutant                                                Now
+======  ====================================================  =========================================
+quad    13, engine clock gate enable stuck at 1               proved equivalent in all three R13 runs;
+                                                              survives when the proof is cut off
+quad    18, count synchronizer second stage never reset       survives; unreachable under the
+                                                              interface's resets (count_sync proof)
+quad    25, ``plan_go`` with ``read_phase <= 5`` stuck at 1   survives; only the scrubber's slots change
+quad    29, read side enabled stuck at 1                      survives; unreachable under the
+                                                              interface's lane reset (lane_enable proof)
+chip    7, break detector never reset                         caught by the resets run
+chip    20, mask of key unit 19 lost                          caught by the track_search run
+chip    21, a group's second misread with key 2 ahead         caught by the track_search run
+======  ====================================================  =========================================
 
 The chip bench's resets run now releases ``rst_n`` late in a break with
 ``rx_frame`` high for about 40 more cycles, and expects one HEADER fault

@@ -174,7 +174,7 @@ input pad, and the pad's pin must be the ``scan_en`` port. The check then
 asks the timer whether the constraints hold ``scan_en`` at 0, and reads in
 the kit's Liberty at the slow, typical and fast corners that the pad passes
 its input unchanged and that the flop's next state, ``(SCE*SCD)+(!SCE*D)``,
-does not depend on ``SCD`` while ``SCE`` is 0. On R15's database the five
+does not depend on ``SCD`` while ``SCE`` is 0. On the databases of R15 and R17 the five
 pins are on four ``sg13g2_sdfrbpq_1`` and one ``sg13g2_sdfrbpq_2``, each
 behind 19 to 26 cells of the ``scan_en`` tree with 8 or 10 inverters among
 them. The proof is logical and stops at the chip's ``scan_en`` pin. It

@@ -317,6 +317,50 @@ clocks. A dash means the stage was not reached.
      - 0
      - 613,298
      - :doc:`r16-release-1.2`
+   * - R17
+     - bc08ac7
+     - quad
+     - release 1.2, clean closing run without a stop: SIGNOFF PASS
+     - +0.221
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 449,871
+     - :doc:`r17-release-1.2-clean`
+   * - R17
+     - bc08ac7
+     - chip
+     - release 1.2, clean closing run without a stop: SIGNOFF PASS
+     - +0.423
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 613,298
+     - :doc:`r17-release-1.2-clean`
+   * - R17
+     - bc08ac7
+     - quad
+     - release 1.2, release run (--release) on R17's build: PASS
+     - +0.221
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 449,871
+     - :doc:`r17-release-1.2-clean`
+   * - R17
+     - bc08ac7
+     - chip
+     - release 1.2, release run (--release) on R17's build: PASS
+     - +0.423
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 613,298
+     - :doc:`r17-release-1.2-clean`
    * - R18
      - 226a747
      - units

@@ -311,17 +311,18 @@ third, in the RTL, after its closing run.
        at both senders.
    * - 18
      - After a reset the surface is to be written with the first TIME
-       word's time minus 16,384. The scheduler takes the stamp from its
+       word's time minus 16,384. The scheduler took the stamp from its
        reference time, which follows the decoder's time a cycle late, so
-       it writes the time before that word (0 after the reset, stamp
+       it wrote the time before that word (0 after the reset, stamp
        0x4000). The engine unit bench passed only through a race in its
        own drive of the time and its valid flag.
      - low
-     - Open. The stamp is at most 4,095 ticks older than the
-       specification's, so every pixel is still stale (AGE_LIMIT is below
-       16,384) and the first sweep, within 4,096 cycles, restamps it long
-       before it could wrap to fresh. No port shows the difference. Taking
-       the stamp from the decoder's time at the start of initialization
-       would meet the specification, at the next RTL change.
-     - Engine unit bench, listed as a miss in both simulators (``make
-       unit``, ``make unit-verilator``).
+     - The scheduler takes the initial stamp from the decoder's time when
+       initialization starts, which is the first TIME word's time, minus
+       16,384. Before the fix the stamp was at most 4,095 ticks older than
+       the specification's; every pixel was still stale (AGE_LIMIT is below
+       16,384) and the first sweep restamped it, so no port showed the
+       difference.
+     - Engine unit bench in both simulators (``make unit``, ``make
+       unit-verilator``), which failed on the old RTL and passes on the
+       fixed one; closing run R19.

@@ -249,12 +249,16 @@ data in the register at the bank's pins in cycle c + 2 and in the class bus
 register in cycle c + 3, when the patch register loads its reduced value.
 
 The scrubber reads a word in a free slot, restamps each pixel that is AGE_LIMIT
-or more ticks old to the current time minus 16,384, and writes the word back
-with a bit mask in a later free slot on the same bank. Pixels that an event
+or more ticks older than the reference time to that time minus 16,384, and
+writes the word back with a bit mask in a later free slot on the same bank. Pixels that an event
 wrote after the scrubber's read are left out of the mask. A bank has 256
 words and at least one read and one write slot every two frames, so a sweep
 takes at most 4,096 cycles (26 us), against the 16,384 ticks (16 ms) that a
-restamped pixel takes to wrap back into the fresh range.
+restamped pixel takes to wrap back into the fresh range. The reference time
+is the timestamp of the oldest event that may still read the surface, or the
+decoder's time once the lane is quiet (the interface page, section Time surface); a
+later time would let the scrubber restamp a pixel that a waiting event still
+sees as recent.
 
 Event pipeline
 ~~~~~~~~~~~~~~

@@ -100,9 +100,9 @@ $(UNIT_TARGETS): unit-%:
 # checks, a tracker that never takes a corner on its watchdog, a scrubber
 # that marks write-backs only once its read data is back, or writes without
 # its mask, on its checks, and the engine clock gate held open on the
-# gating check. The engine bench fails on the good RTL too (it is in the
-# list of misses), so its fault must also show in the gating check's own
-# count of misses. The failing bench listed as a miss must then pass as a
+# gating check, where the engine's fault must also show in the gating
+# check's own count of misses, so that the verdict comes from that check and
+# not from another of the bench. The failing bench listed as a miss must then pass as a
 # MISS, while the listed bench must fail on a copy that does not build and
 # on the good RTL.
 UNIT_SELFTEST := $(UNIT)/selftest

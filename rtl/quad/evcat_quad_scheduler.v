@@ -348,11 +348,12 @@ module evcat_quad_scheduler #(
         end
     end
 
-    // The initial value sits half a wrap behind the reference time, so every
-    // pixel is stale for the first events and stays so until scrubbed.
+    // The initial value sits half a wrap behind the first TIME word's time,
+    // which the decoder shows when initialization starts, so every pixel is
+    // stale for the first events and stays so until scrubbed.
     always @(posedge clk) begin
         if (init_start)
-            init_stamp <= reference_time ^ 15'h4000;
+            init_stamp <= now_time ^ 15'h4000;
     end
 
     // scrubbers

@@ -142,7 +142,10 @@ if {[llength $lockup_scan_inputs]} {
     # the pads shorten with slow board edges. The kit's scan flops check
     # setup on SCD whatever SCE holds, but scan_en is 0 in this mode and
     # SCD is never captured: test=scan_noise and make scan-noise show the
-    # chains carry no data here. Hold on these pins stays timed.
+    # chains carry no data here, and make lockup-sce proves on the routed
+    # chip that each of these flops' SCE follows the scan_en pad through
+    # buffers and inverters alone and that its next state ignores SCD while
+    # SCE is 0. Hold on these pins stays timed.
     set_false_path -setup -to $lockup_scan_inputs
 }
 

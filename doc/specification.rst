@@ -110,18 +110,19 @@ every lane we take the earliest data arrival after a clock edge less that
 edge's latest arrival, and the latest data arrival less the next edge's
 earliest, at the first cells inside the partition, on the flat chip with
 its derates (``make lane-window`` and ``make board-edge``,
-``scripts/lane_window.tcl``; run R15):
+``scripts/lane_window.tcl``; run R19):
 
 =========  ====================  ====================
 Corner     Slow sender           Fast sender
 =========  ====================  ====================
-slow       1.52 to 8.45 ns       2.22 to 7.75 ns
-fast       2.41 to 7.59 ns       2.68 to 7.31 ns
+slow       1.57 to 8.47 ns       2.27 to 7.77 ns
+fast       2.42 to 7.59 ns       2.70 to 7.32 ns
 =========  ====================  ====================
 
 The slow sender at the slow corner gives the narrowest window, so the
 partition's lane budget is 1.4 to 8.6 ns after each edge, which holds it
-with about 0.1 ns to spare at each end. Release 1.1 used 2.5 to 7.5 ns (a
+with 0.13 ns or more to spare at each end (0.12 ns in run R15, on the
+layout before finding 18's fix). Release 1.1 used 2.5 to 7.5 ns (a
 flat 0.5 ns for the pads and wires), which even the fast sender breaks at
 the slow corner (2.27 to 7.78 ns on R11's layout).
 
@@ -129,24 +130,25 @@ The duty cycle at the registers. The ``core_clk`` pad delays the falling
 edge more than the rising one, so the low phase inside the chip is shorter
 than at the pin. Over every register, taking the latest opening edge and
 the earliest closing one as the pulse-width check does, the phases are
-these (func mode, 6.4 ns period, run R15). The slow sender leaves a low
+these (func mode, 6.4 ns period, run R19). The slow sender leaves a low
 phase of about a quarter of the period at the slow corner:
 
 =========  ==============  ===================  ===================
 Corner     Sender          High phase           Low phase
 =========  ==============  ===================  ===================
-slow       slow sender     3.40 to 3.76 ns      1.50 to 1.66 ns
-slow       fast sender     3.26 to 3.63 ns      2.19 to 2.34 ns
-fast       slow sender     3.28 to 3.44 ns      2.48 to 2.57 ns
-fast       fast sender     3.21 to 3.38 ns      2.76 to 2.84 ns
+slow       slow sender     3.44 to 3.77 ns      1.50 to 1.68 ns
+slow       fast sender     3.30 to 3.63 ns      2.19 to 2.36 ns
+fast       slow sender     3.31 to 3.45 ns      2.49 to 2.58 ns
+fast       fast sender     3.24 to 3.38 ns      2.76 to 2.85 ns
 =========  ==============  ===================  ===================
 
 In ``shift`` the same pad runs at 40 ns, and the low phase loses the same
 amount out of 20 ns. The lockup latches, the clock gates and the pulse
 widths are judged at these phases in both modes by the flat timing: the
 latches and gates by their setup and hold checks, the pulse widths by the
-kit's Liberty minimums (worst slack +1.530 ns in ``func`` at the slow
-corner, a low phase of 1.819 ns against 0.289 ns).
+kit's Liberty minimums (worst slack +1.498 ns in ``func`` at the slow
+corner, at an engine's clock gate: a low phase of 1.840 ns against
+0.342 ns; run R19).
 
 Half-cycle scan paths. A lockup latch opens on the low phase and the
 register after it captures on the next rising edge, so the path has the
@@ -157,13 +159,15 @@ segment's latch into the scan input of the ``tx_clk_toggle`` reset
 synchronizer failed by 0.565 ns on R11's layout. The ``func`` constraints
 of the chip therefore drop setup on the scan data inputs that the top's
 lockup latches on ``core_clk``, ``tx_clk2x`` and ``tx_clk_toggle`` feed
-into flops on the same clocks (five pins in R15, listed by query), and on
-nothing else. Hold on those inputs stays timed in both modes (+0.678 ns at
-the slow corner on the ``tx_clk_toggle`` synchronizer). The evidence that the chains carry no data while
+into flops on the same clocks (five pins in R15, R17 and R19, listed by
+query), and on nothing else. Hold on those inputs stays timed in both modes
+(+0.718 ns at the slow corner on the ``tx_clk_toggle`` synchronizer in
+R19). The evidence that the chains carry no data while
 ``scan_en`` is 0 is the chip bench's ``scan_noise`` run and ``make
 scan-noise`` on the routed netlists of both levels. The partitions'
-lockup latches keep their setup checks, with 0.84 ns or more at the
-slow corner with slow edges.
+lockup latches keep their setup checks, which pass in the flat timing
+with both senders (0.84 ns or more at the slow corner with the slow
+sender in R15; not measured alone on R19's layout).
 
 ``make lockup-sce`` (one of ``make signoff``'s own checks) proves the
 exception on the chip's routed database. It takes the pins as the ``func``
@@ -174,10 +178,10 @@ input pad, and the pad's pin must be the ``scan_en`` port. The check then
 asks the timer whether the constraints hold ``scan_en`` at 0, and reads in
 the kit's Liberty at the slow, typical and fast corners that the pad passes
 its input unchanged and that the flop's next state, ``(SCE*SCD)+(!SCE*D)``,
-does not depend on ``SCD`` while ``SCE`` is 0. On the databases of R15 and R17 the five
-pins are on four ``sg13g2_sdfrbpq_1`` and one ``sg13g2_sdfrbpq_2``, each
-behind 19 to 26 cells of the ``scan_en`` tree with 8 or 10 inverters among
-them. The proof is logical and stops at the chip's ``scan_en`` pin. It
+does not depend on ``SCD`` while ``SCE`` is 0. On the database of R19 the
+five pins are on four ``sg13g2_sdfrbpq_1`` and one ``sg13g2_sdfrbpq_2``,
+each behind 14 to 25 cells of the ``scan_en`` tree with 0 or 2 inverters
+among them (19 to 26 cells with 8 or 10 inverters in R15 and R17). The proof is logical and stops at the chip's ``scan_en`` pin. It
 takes the database's connectivity as the layout's, which LVS checks, and
 the Liberty function as the cell's behaviour, so coupling inside the cell
 from a switching ``SCD`` is outside it. It does not show that the board
@@ -185,8 +189,8 @@ keeps ``scan_en`` low in functional operation, and it leaves hold on these
 pins and the partitions' lockup latches to the timing checks.
 
 The lane clocks capture on falling edges too, so the board's edge rate is
-part of their 3.5 ns insertion budget: 2.28 ns at the slow corner with
-the slow sender and 1.65 ns with the fast one (run R15).
+part of their 3.5 ns insertion budget: 2.31 ns at the slow corner with
+the slow sender and 1.69 ns with the fast one (run R19).
 
 Resets
 ~~~~~~

@@ -372,3 +372,36 @@ clocks. A dash means the stage was not reached.
      - \-
      - \-
      - :doc:`r18-unit-benches-two-simulators`
+   * - R19
+     - f1a686e
+     - quad
+     - release 1.2 after the fix of finding 18, clean closing run: SIGNOFF PASS
+     - +0.207
+     - 0
+     - +0.142
+     - 0
+     - 0
+     - 453,772
+     - :doc:`r19-release-1.2-closing`
+   * - R19
+     - f1a686e
+     - chip
+     - release 1.2 after the fix of finding 18, clean closing run: SIGNOFF PASS
+     - +0.363
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 609,999
+     - :doc:`r19-release-1.2-closing`
+   * - R19
+     - f1a686e
+     - quad
+     - release 1.2, release run (--release) on R19's build: PASS
+     - +0.207
+     - 0
+     - +0.142
+     - 0
+     - 0
+     - 453,772
+     - :doc:`r19-release-1.2-closing`

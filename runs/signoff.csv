@@ -1,18 +1,18 @@
 name,figure,value
 chip,bench_cycles_per_event,8
-chip,cell_area_um2,613298
+chip,cell_area_um2,609999
 chip,core_area_um2,5.98769e+06
 chip,die_area_um2,1.00344e+07
 chip,excepted_endpoints,379
 chip,exceptions,19
-chip,hold_slack_ns,0.075399
+chip,hold_slack_ns,0.066716
 chip,max_delays_ns,19.2
 chip,period_ns,6.4
-chip,power_mw,295.893
-chip,setup_slack_ns,0.422538
-chip,synth_cells,27434
+chip,power_mw,300.1
+chip,setup_slack_ns,0.362705
+chip,synth_cells,27495
 chip,timed_endpoints,32918
-chip,wire_length_um,2.18943e+06
+chip,wire_length_um,2.31034e+06
 quad,bench_back_to_back_pairs,59
 quad,bench_corners,485
 quad,bench_cycles_per_event,8
@@ -34,16 +34,16 @@ quad,bench_test_mode_words,204
 quad,bench_words,2391
 quad,bench_words_lost_in_reset,24
 quad,bench_wrap_ticks,71700
-quad,cell_area_um2,449871
+quad,cell_area_um2,453772
 quad,core_area_um2,1.11155e+06
 quad,die_area_um2,1.15086e+06
 quad,excepted_endpoints,102
 quad,exceptions,11
-quad,hold_slack_ns,0.137657
+quad,hold_slack_ns,0.142161
 quad,max_delays_ns,19.2
 quad,period_ns,6.4
-quad,power_mw,61.9222
-quad,setup_slack_ns,0.221277
-quad,synth_cells,24047
+quad,power_mw,62.7956
+quad,setup_slack_ns,0.206963
+quad,synth_cells,24081
 quad,timed_endpoints,17414
-quad,wire_length_um,2.0419e+06
+quad,wire_length_um,2.047e+06

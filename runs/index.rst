@@ -405,3 +405,14 @@ clocks. A dash means the stage was not reached.
      - 0
      - 453,772
      - :doc:`r19-release-1.2-closing`
+   * - R19
+     - f1a686e
+     - chip
+     - release 1.2, release run (--release) on R19's build: PASS
+     - +0.363
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 609,999
+     - :doc:`r19-release-1.2-closing`

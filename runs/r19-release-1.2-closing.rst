@@ -223,7 +223,17 @@ Excerpt of the chip's release run::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
 
-@HANDOFF@
+``make handoff`` then passed in 30 s on the same build, with the checkout
+fast-forwarded to b14eb71 (this record's first commit, which changed only
+documents and ``runs/``, the record file among them, to the content that
+the run had written) and a clean tree. Its skew report is within every
+budget at both corners, with the figures of the own checks above::
+
+    skew report slow: all passed
+    skew report fast: all passed
+    manifest: build/handoff/manifest.txt, commit b14eb719574060ba281e8e94e8a92afab2758610, working tree clean
+    quad: SIGNOFF PASS (build/signoff/quad/report.json)
+    chip: SIGNOFF PASS (build/signoff/chip/report.json)
 
 ``.ci/run`` passed on a clean clone of f1a686e in 44 minutes (2,631 s),
 run beside the chip's sign-off and release runs.

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it. A second review of the plan added six cases, and the plan of
 release 1.1 was reviewed once more before its RTL. Each row gives the
 failing case, its severity, the fix now in the specification, and the test
-or run that covers it. The README lists the runs.
+or run that covers it. ``runs/index.rst`` lists the runs.
 
 First review
 ------------
@@ -285,8 +285,9 @@ third, in the RTL, after its closing run.
        the pads and wires, but the input pad delays a falling edge more
        than a rising one, and a falling data edge meets a rising clock
        edge. On R11's layout even the fast sender gave 2.27 to 7.78 ns at
-       the partition pins at the slow corner, and the slow sender 1.57 to
-       8.48 ns.
+       the partition pins at the slow corner (R14), and on the layout of
+       release 1.2 the slow sender gave 1.520 to 8.450 ns (R17) and 1.570
+       to 8.470 ns (R19).
      - medium
      - The lane window is derived from the flat chip for both senders at
        both corners, and the partition takes 1.4 to 8.6 ns.
@@ -307,8 +308,9 @@ third, in the RTL, after its closing run.
        netlists (the chains carry no data while ``scan_en`` is 0);
        ``make lockup-sce`` on the routed chip (each excepted flop's SCE
        reaches the ``scan_en`` pad through buffers and inverters only, and
-       its next state ignores SCD while SCE is 0); flat timing and sign-off
-       at both senders.
+       its next state ignores SCD while SCE is 0); sign-off with the slow
+       sender, and flat timing with both senders (``make flat-timing``,
+       ``make board-edge``).
    * - 18
      - After a reset the surface is to be written with the first TIME
        word's time minus 16,384. The scheduler took the stamp from its
@@ -325,4 +327,5 @@ third, in the RTL, after its closing run.
        difference.
      - Engine unit bench in both simulators (``make unit``, ``make
        unit-verilator``), which failed on the old RTL and passes on the
-       fixed one; closing run R19.
+       fixed one (on the working tree of 20a9c64, before run R19). The
+       closing run R19 signed off the fixed RTL but runs no unit bench.

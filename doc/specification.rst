@@ -181,7 +181,9 @@ its input unchanged and that the flop's next state, ``(SCE*SCD)+(!SCE*D)``,
 does not depend on ``SCD`` while ``SCE`` is 0. On the database of R19 the
 five pins are on four ``sg13g2_sdfrbpq_1`` and one ``sg13g2_sdfrbpq_2``,
 each behind 14 to 25 cells of the ``scan_en`` tree with 0 or 2 inverters
-among them (19 to 26 cells with 8 or 10 inverters in R15 and R17). The proof is logical and stops at the chip's ``scan_en`` pin. It
+among them (19 to 26 cells with 8 or 10 inverters in R17, whose sign-off
+record equals R15's). The proof is logical and stops at the chip's
+``scan_en`` pin. It
 takes the database's connectivity as the layout's, which LVS checks, and
 the Liberty function as the cell's behaviour, so coupling inside the cell
 from a switching ``SCD`` is outside it. It does not show that the board

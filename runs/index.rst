@@ -3,8 +3,12 @@ Runs
 
 Each run is named by its number and the commit it was built from. Figures
 are at the slow corner (1.08 V, 125 C) with 5% OCV and the limits'
-uncertainty, unless a record says otherwise. Placement figures use ideal
-clocks. A dash means the stage was not reached.
+uncertainty, unless a record says otherwise. Hold WNS is the worst over
+every corner and mode that the run timed, and the record names its
+corner. Overflow counts gcell edges over their
+full capacity at global route; edges over the capacity that the layer
+adjustments leave, but with free tracks, are given in the record. Placement
+figures use ideal clocks. A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +399,7 @@ clocks. A dash means the stage was not reached.
      - 609,999
      - :doc:`r19-release-1.2-closing`
    * - R19
-     - f1a686e
+     - f1a686e (record uncommitted, then b14eb71)
      - quad
      - release 1.2, release run (--release) on R19's build: PASS
      - +0.207
@@ -406,7 +410,7 @@ clocks. A dash means the stage was not reached.
      - 453,772
      - :doc:`r19-release-1.2-closing`
    * - R19
-     - f1a686e
+     - f1a686e (record uncommitted, then b14eb71)
      - chip
      - release 1.2, release run (--release) on R19's build: PASS
      - +0.363

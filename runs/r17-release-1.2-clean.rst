@@ -52,7 +52,7 @@ proved equivalent in this run. Excerpt of the log::
 
 ``scripts/scan_chains.py`` on this run's final netlists gives the chain
 table of the integration notes unchanged: ten chains of 306 or 307 flops
-in each partition and 554 to 556 in the top, 17,794 flops and 14 lockup
+in each partition (3,062 flops) and 554 to 556 in the top (5,546 flops), 17,794 flops in all, with 14 lockup
 latches at each level.
 
 Own checks added after the run

@@ -35,7 +35,7 @@ ended with exit 0:
   exception's proof and the strict antenna rules among them. The ``FAIL``
   lines of the log all come from self-tests, each of which expected them.
 
-The strict antenna check (``make antenna-strict``, on one core) took 8
+The strict antenna check (``make antenna-strict``) took 8
 minutes at the partition and 24 at the chip, with no marker in any of the
 31 rules at either level, and its self-test's probe at a tenth of the
 metal limit found 31,995 markers on the partition; with it the own checks
@@ -46,7 +46,7 @@ Figure (slow sender)            Partition           Chip
 ==============================  ==================  ====================================
 Sign-off verdict                PASS (29)           PASS (30)
 Setup, func, slow               +0.207 ns           +0.363 ns
-Hold, worst                     +0.142 ns           +0.067 ns (shift, fast)
+Hold, worst                     +0.142 ns (fast)    +0.067 ns (shift, fast)
 Cells synthesized / placed      24,081 / 30,195     27,495 / 33,119
 Power, workload, typical        62.8 mW             300.1 mW
 Static drop VDD / VSS           0.082% / 0.085%     0.98% / 1.06%
@@ -57,6 +57,11 @@ Lane window, slow sender        \-                  1.570 to 8.470 ns (slow), 2.
 Lane window, fast sender        \-                  2.269 to 7.772 ns (slow), 2.700 to 7.317 ns (fast)
 IR sum VDD / VSS                \-                  1.06% / 1.14%
 ==============================  ==================  ====================================
+
+Global routing left no gcell edge over its full capacity at either level.
+52 edges at the partition and 32 at the chip exceed the capacity that the
+layer adjustments leave, all with free tracks, and detailed routing ended
+clean at both levels, which the index counts as an overflow of 0.
 
 Against R17 (the same flow on the RTL before the fix), the partition has
 34 more cells after synthesis and one more placed, its setup slack is
@@ -192,8 +197,8 @@ most) and was not traced further.
 
 ``scripts/scan_chains.py`` on this run's final netlists gives the chain
 table of the integration notes unchanged: ten chains of 306 or 307 flops
-in each partition and 554 to 556 in the top, 17,794 flops and 14 lockup
-latches at each level.
+in each partition (3,062 flops) and 554 to 556 in the top (5,546 flops),
+17,794 flops in all, with 14 lockup latches at each level.
 
 Release runs and hand-off
 -------------------------
@@ -205,13 +210,14 @@ the chip's sign-off run and the own checks:
 - ``signoff run signoff/quad.toml --release -j 4 --out
   build/signoff/quad.release`` started once the partition's sign-off run
   had ended and ended **SIGNOFF PASS** in 8 minutes: 30 checks passed, and
-  the record check found all 36 figures within their bounds. Survivors 18,
-  25 and 29 again.
+  the record check passed all 36 items, the 34 figures of
+  ``runs/signoff.csv`` within their bounds and its two items that no figure
+  is missing or unmeasured. Survivors 18, 25 and 29 again.
 - ``signoff run signoff/chip.toml --release -j 8 --out
   build/signoff/chip.release`` started once the chip's sign-off run had
   ended and ended **SIGNOFF PASS** in 67 minutes: 31 checks passed, the
-  record check found all 16 figures within their bounds, and the levels
-  check read this run's partition report.
+  record check passed all 16 items (14 figures within their bounds and the
+  same two items), and the levels check read this run's partition report.
 
 Excerpt of the chip's release run::
 
@@ -236,7 +242,10 @@ budget at both corners, with the figures of the own checks above::
     chip: SIGNOFF PASS (build/signoff/chip/report.json)
 
 ``.ci/run`` passed on a clean clone of f1a686e in 44 minutes (2,631 s),
-run beside the chip's sign-off and release runs.
+run beside the chip's sign-off and release runs, and on a clean clone of
+75e77c7 (this record, the documents and the pictures) in 45 minutes
+(2,710 s) after them. Both logs end with the scan-noise self-test's pass
+and exit 0.
 
 Not checked
 -----------
@@ -247,4 +256,29 @@ Not checked
 - The partitions' own lockup latches' setup margin was not read alone on
   this layout; the flat timing passes them with both senders.
 - Edges slower than the slow sender or faster than the fast one.
+
+The sign-off reports of this run also say what they left out, and these
+notes stand for the release as well:
+
+- Equivalence at both levels compares with ``scan_en`` at 0 and does not
+  compare the ``scan_out`` pins. At the partition, 128 of 10,595 compare
+  points of the RTL check (bits of the engines' sum units) rest on 20,000
+  random cycles and are not proved.
+- The partition's DRC does not check density, and the chip's DRC and LVS
+  take the partitions, SRAMs, pads and fillers as black boxes (the
+  partition passed both in its own run). 1,258 markers where a bond pad
+  meets its I/O cell lie inside those black boxes and are not counted. The
+  release runs leave out the kit's extra DRC rules, as the command does for
+  a design of over 10,000 cells.
+- The chip's antenna check does not look at the inputs of the bond pads
+  and output pads, whose LEF has no gate area.
+- The chip's crossings ``static/scan_in*`` and ``other/rst_n`` are listed
+  with a reason and not verified by the command.
+- Of the two exceptions inside one clock that the chip's report asks the
+  project to prove, the lockup exception has ``make lockup-sce``. The other,
+  setup from the partitions' ``scan_out`` pins into ``core_clk`` and the
+  transmit clocks in ``func``, rests on the bench run ``test=scan_noise`` and
+  ``make scan-noise`` alone.
+- Power counts no glitches, and the static drop leaves out the pads' own
+  current and the I/O supplies.
 

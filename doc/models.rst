@@ -8,7 +8,7 @@ and the configuration packets on the return lane, which pass through a host
 FIFO that can be rolled back and reset from either side. Both are
 model-checked with Murphi before their RTL is written. The models live in
 ``model/murphi/`` and ``make model`` builds and runs them (rumur, then the
-C compiler with ``-O2 -mcx16``, four threads, five minutes at most each).
+C compiler with ``-O3 -mcx16``, four threads, five minutes at most each).
 The surface model runs once for each column phase, twice on a smaller
 surface with the phase chosen afresh for every event, and once on a
 directed trace, and ``make model`` fails if any run finds an error, misses
@@ -440,27 +440,32 @@ Runs
 =========================  ===========  ============  =======  ========================  ===========================================
 Run                        States       Rules fired   Time     Result                    Leaves out
 =========================  ===========  ============  =======  ========================  ===========================================
-surface, q = 0             31,227,084   68,989,080    195 s    no error                  events at phases 1 to 3
-surface, q = 1             15,855,384   34,416,816    99 s     no error                  events at phases 0, 2 and 3
-surface, q = 2             16,460,376   36,071,856    100 s    no error                  events at phases 0, 1 and 3
-surface, q = 3             25,547,202   56,969,988    165 s    no error                  events at phases 0 to 2
-surface, mixed, two banks  13,731,342   32,248,284    123 s    no error                  the second pixel of each word
-surface, mixed, one bank   15,241,812   35,902,248    126 s    no error                  data on banks 1 to 3
+surface, q = 0             31,227,084   68,989,080    164 s    no error                  events at phases 1 to 3
+surface, q = 1             15,855,384   34,416,816    82 s     no error                  events at phases 0, 2 and 3
+surface, q = 2             16,460,376   36,071,856    84 s     no error                  events at phases 0, 1 and 3
+surface, q = 3             25,547,202   56,969,988    137 s    no error                  events at phases 0 to 2
+surface, mixed, two banks  13,731,342   32,248,284    68 s     no error                  the second pixel of each word
+surface, mixed, one bank   15,241,812   35,902,248    69 s     no error                  data on banks 1 to 3
 surface, trace             448          456           0 s      no error                  every input but the trace, lane resets
-packets                    9,348,512    26,764,384    59 s     no error, liveness holds  as listed for the packet model
+packets                    9,348,512    26,764,384    54 s     no error, liveness holds  as listed for the packet model
 =========================  ===========  ============  =======  ========================  ===========================================
 
 Every surface run also leaves out what is listed for the surface model
 above. The progress check counts scrubber accesses in fixed pairs of
 frames. The same model with the check over every two frames in a row
 passed once at each single phase, with 52.6, 22.7, 22.7 and 30.1 million
-states in 308, 133, 121 and 166 s for q = 0 to 3. Phase 0 ran past the
-five-minute limit, so ``make model`` keeps the fixed pairs. The mixed runs
-have not been tried with that check.
+states in 308, 133, 121 and 166 s for q = 0 to 3 with the old build
+described below. Phase 0 ran past the five-minute limit, so ``make model``
+keeps the fixed pairs. The mixed runs have not been tried with that check.
 
-Times are wall-clock on a shared machine, with four threads for the
-single-phase, trace and packet runs and three for the mixed runs, so they
-vary by about a third between runs. At three threads under a load of about
-ten, q = 0 ran past the five minutes, while q = 1 to 3 took 153, 161 and
-268 s with the same states and rules as in the table. Every fault variant
-fails within a second, after at most about 150,000 states.
+The times are one ``make model`` with the present ``mk/model.mk``, one run
+at a time at four threads on a 15-core machine with nothing else heavy
+running. The verifiers are built with unpacked auxiliary state and
+``-O3``, because q = 0 came close to its five minutes with packed state
+and ``-O2`` (195 s alone, 249 and 258 s beside other runs). In two trials
+of three q = 0 runs side by side at four threads each, the old build took
+263 s and the new one 175 s for the same states and rules, at 2.5 GB
+against 1.8 GB. A machine with fewer free cores can still run q = 0 past
+its limit, which fails ``make model``. Every fault variant fails within a
+second, after at most about 150,000 states, in ``make model-faults`` with
+the same settings.

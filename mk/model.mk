@@ -5,6 +5,11 @@ MODEL_OUT := build/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
+# Unpacked auxiliary state and -O3 took the phase 0 run from 263 to 175 s
+# under load, for a third more memory (2.5 GB), with the same states.
+MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --counterexample-trace diff --pack-state off
+MODEL_CC := cc -O3 -mcx16
+
 # The surface model runs once for each column phase, twice with every
 # phase mixed from event to event on a smaller surface, and once on the
 # directed trace of faults 2 and 3 at phase 2, where the RTL hits it.
@@ -52,10 +57,10 @@ $(MODEL_OUT)/packets.m: $(MODEL_SRC)/packets.m | $(MODEL_OUT)
 	cp $< $@
 
 $(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
-	rumur --threads $(MODEL_THREADS) --counterexample-trace diff --output $@ $<
+	$(MODEL_RUMUR) --output $@ $<
 
 $(MODEL_OUT)/%.verifier: $(MODEL_OUT)/%.c
-	cc -O2 -mcx16 -o $@ $< -lpthread
+	$(MODEL_CC) -o $@ $< -lpthread
 
 # The verifier exits non-zero on an error, a deadlock or a cover that was
 # never hit, and timeout on an overrun.
@@ -84,8 +89,8 @@ model-faults: $(foreach m,$(MODEL_FAULT_RUNS),$(MODEL_OUT)/$(m).m)
 	  base=$(MODEL_OUT)/$$variant; \
 	  sed 's/^  FAULT: 0;/  FAULT: '$$fault';/' $(MODEL_OUT)/$$model.m > $$base.m; \
 	  grep -q "^  FAULT: $$fault;" $$base.m; \
-	  rumur --threads $(MODEL_THREADS) --counterexample-trace diff --output $$base.c $$base.m; \
-	  cc -O2 -mcx16 -o $$base.verifier $$base.c -lpthread; \
+	  $(MODEL_RUMUR) --output $$base.c $$base.m; \
+	  $(MODEL_CC) -o $$base.verifier $$base.c -lpthread; \
 	  timeout $(MODEL_TIMEOUT) $$base.verifier > $$base.log 2>&1 && status=0 || status=$$?; \
 	  if [ $$status -ne 1 ] || ! grep -q 'error(s) found' $$base.log; then \
 	    echo "$$variant: expected a failing check, got exit $$status"; exit 1; \

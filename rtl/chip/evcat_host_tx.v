@@ -5,6 +5,8 @@
 // the phase register taken on the falling edge, so it rises half a byte
 // after every even byte. A record starts only in a cycle whose byte meets a
 // rising tx_clk edge, and records that follow back to back keep that phase.
+// The output reset acts only between records, so a record that has started
+// always leaves whole.
 module evcat_host_tx (
     input  wire        tx_clk2x,
     input  wire        toggle_clk,
@@ -43,6 +45,7 @@ module evcat_host_tx (
     reg         active;
     reg  [2:0]  byte_count;
     reg  [55:0] shift;
+    wire        sending = active & (byte_count != 3'd0);
     wire        start = hold_full & ~clear & (active ? byte_count == 3'd0 : ~phase);
     wire        serial_enable = active | hold_full | clear;
     wire        serial_clk;
@@ -62,7 +65,7 @@ module evcat_host_tx (
             take_toggle <= 1'b0;
             tx_data <= 8'd0;
             tx_frame <= 1'b0;
-        end else if (clear) begin
+        end else if (clear && !sending) begin
             active <= 1'b0;
             byte_count <= 3'd0;
             tx_data <= 8'd0;
@@ -74,7 +77,7 @@ module evcat_host_tx (
             take_toggle <= ~take_toggle;
             tx_data <= hold[63:56];
             tx_frame <= 1'b1;
-        end else if (active && byte_count != 3'd0) begin
+        end else if (sending) begin
             byte_count <= byte_count + 3'd1;
             shift <= {shift[47:0], 8'd0};
             tx_data <= shift[55:48];

@@ -13,15 +13,16 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Partition port budgets, from the mean clock arrival at the registers.
-# The lanes take the chip's 3.0 to 7.0 ns window as it reaches the partition
-# through the pads with slow board edges (make lane-window); registered
-# ports get 3.8 ns of the cycle.
+# Partition port budgets. The lanes take the chip's 3.0 to 7.0 ns window as
+# it reaches the partition pins through the pads with slow board edges, data
+# against lane_clk at the pins (make lane-window). Registered ports get 3.8 ns
+# of the cycle from the mean clock arrival at the registers.
 [[timing.port]]
 name = ["lane_data*", "lane_frame"]
 modes = ["func"]
 input_ns = [1.4, 8.6]
 both_edges = true
+against = "pin"
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -99,11 +100,17 @@ scheme = "synchroniser"
 from = ["u_lane.u_read.read_gray", "u_lane.u_write.drop_gray", "u_lane.u_write.gap_gray", "u_lane.u_write.write_gray"]
 reason = "Gray-coded FIFO pointers and counts, one bit changes per step"
 
-# The pad reset, the lane reset bit and the write side's up flag release
-# their domains through reset synchronizers.
+# The lane reset bit reaches the lane side as a synchronous clear.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane.lane_reset_held"]
+reason = "a level held for at least 32 core cycles, taken into the lane domain by a two-stage synchronizer"
+
+# The pad reset and the write side's up flag release their domains through
+# reset synchronizers.
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_lane.lane_reset_held", "u_lane.u_write.side_up"]
+from = ["rst_n", "u_lane.u_write.side_up"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-stage reset synchronizer in the receiving domain"
 

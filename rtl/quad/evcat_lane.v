@@ -4,8 +4,9 @@
 // behind a Gray write pointer that the core side synchronizes. The core side
 // reads ahead into a short word queue, and the decoder turns the words into
 // jobs that the emitter shows one event at a time. The lane reset clears the
-// core side at once and the lane side through its own reset synchronizer, and
-// a word that completes while the lane side is held is dropped.
+// core side at once and the lane side two or three lane cycles later, as a
+// synchronous clear through a synchronizer, and a word that completes while
+// the lane side is held is dropped without a count.
 module evcat_lane (
     input  wire        lane_clk,
     input  wire [3:0]  lane_data,
@@ -29,7 +30,7 @@ module evcat_lane (
     wire        lane_domain_clk;
     wire        core_rst_n;
     wire        lane_rst_n;
-    wire        side_rst_n;
+    wire        side_clear;
     reg         lane_reset_held;
 
     // Clock and resets
@@ -62,16 +63,15 @@ module evcat_lane (
         end
     end
 
-    // The lane reset acts on the lane side through a synchronizer of its
-    // own. In test mode the register is kept off the reset pins so that
-    // only the rst_n pad drives them during shift.
-    wire side_reset_in = rst_n & (test_mode | ~lane_reset_held);
-
-    evcat_reset_sync u_side_reset (
-        .clk       (lane_domain_clk),
-        .rst_n_in  (side_reset_in),
-        .test_mode (test_mode),
-        .rst_n_out (side_rst_n)
+    // The lane side takes the lane reset as a synchronous clear, so that
+    // the drop and gap counts, which it keeps, never see their enables
+    // change between two lane clock edges. The lane reset has no effect on
+    // the lane side in test mode.
+    evcat_sync2 #(.WIDTH(1)) u_side_clear_sync (
+        .clk   (lane_domain_clk),
+        .rst_n (lane_rst_n),
+        .d     (lane_reset_held & ~test_mode),
+        .q     (side_clear)
     );
 
     // Lane side
@@ -98,15 +98,15 @@ module evcat_lane (
 
     evcat_sync2 #(.WIDTH(9)) u_read_gray_sync (
         .clk   (lane_domain_clk),
-        .rst_n (side_rst_n),
+        .rst_n (lane_rst_n),
         .d     (read_gray),
         .q     (read_gray_lane)
     );
 
     evcat_lane_write u_write (
         .clk         (lane_domain_clk),
-        .count_rst_n (lane_rst_n),
-        .rst_n       (side_rst_n),
+        .rst_n       (lane_rst_n),
+        .clear       (side_clear),
         .word_valid  (word_valid),
         .word        (word),
         .read_gray   (read_gray_lane),
@@ -243,7 +243,7 @@ module evcat_lane (
 
     // Checks
     property write_gray_step;
-        @(posedge lane_domain_clk) disable iff (!side_rst_n || !side_reset_in) $onehot0(write_gray ^ $past(write_gray));
+        @(posedge lane_domain_clk) disable iff (!lane_rst_n) !$past(side_clear) |-> $onehot0(write_gray ^ $past(write_gray));
     endproperty
     assert property (write_gray_step) else $error("lane write pointer changed in more than one bit");
 

@@ -4,11 +4,13 @@
 // full starts a drop episode: every word is dropped until at least 128
 // places are free, then one GAP word is stored and words are taken again.
 // Drops and gaps are counted in small Gray counters that the core domain
-// turns into its 32-bit registers.
+// turns into its 32-bit registers. The lane reset arrives as a synchronous
+// clear, which the counters do not take, so that their enables change only
+// at a clock edge and the counts stay exact across it.
 module evcat_lane_write (
     input  wire        clk,
-    input  wire        count_rst_n,
     input  wire        rst_n,
+    input  wire        clear,
     input  wire        word_valid,
     input  wire [15:0] word,
     input  wire [8:0]  read_gray,
@@ -44,9 +46,9 @@ module evcat_lane_write (
     wire       full = used[8];
     wire       half_free = (used <= 9'd128);
 
-    wire store_word = word_valid && !dropping && !full;
-    wire drop_word = word_valid && (dropping || full);
-    wire store_gap = !word_valid && dropping && half_free;
+    wire store_word = word_valid && !clear && !dropping && !full;
+    wire drop_word = word_valid && !clear && (dropping || full);
+    wire store_gap = !word_valid && !clear && dropping && half_free;
 
     wire [3:0] drop_next = drop_count + 4'd1;
     wire [3:0] gap_next = gap_count + 4'd1;
@@ -54,6 +56,8 @@ module evcat_lane_write (
     // Read pointer from the core, registered after conversion
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_bin <= 9'd0;
+        end else if (clear) begin
             read_bin <= 9'd0;
         end else begin
             read_bin <= gray_to_binary(read_gray);
@@ -68,6 +72,12 @@ module evcat_lane_write (
             write <= 1'b0;
             write_addr <= 8'd0;
             write_data <= 16'd0;
+            write_bin <= 9'd0;
+            write_gray <= 9'd0;
+            dropping <= 1'b0;
+            side_up <= 1'b0;
+        end else if (clear) begin
+            write <= 1'b0;
             write_bin <= 9'd0;
             write_gray <= 9'd0;
             dropping <= 1'b0;
@@ -89,9 +99,9 @@ module evcat_lane_write (
         end
     end
 
-    // Drop and gap counts, cleared by rst_n alone
-    always @(posedge clk or negedge count_rst_n) begin
-        if (!count_rst_n) begin
+    // Drop and gap counts, kept across the lane reset
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             drop_count <= 4'd0;
             drop_gray <= 4'd0;
             gap_count <= 4'd0;
@@ -110,7 +120,7 @@ module evcat_lane_write (
 
     // Checks
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !clear) begin
             assert (!(store_word && full)) else $error("lane FIFO written while full");
             assert (used <= 9'd256) else $error("lane FIFO holds more than 256 words");
         end

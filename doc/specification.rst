@@ -120,8 +120,10 @@ fast       2.42 to 7.59 ns       2.70 to 7.32 ns
 =========  ====================  ====================
 
 The slow sender at the slow corner gives the narrowest window, so the
-partition's lane budget is 1.4 to 8.6 ns after each edge, which holds it
-with 0.13 ns or more to spare at each end (0.12 ns in run R15, on the
+partition's lane budget is 1.4 to 8.6 ns after each edge. Like the window,
+it counts from ``lane_clk`` at the partition pin, so the partition's timing
+adds its own lane clock mux and tree at the capture side. It holds the
+window with 0.13 ns or more to spare at each end (0.12 ns in run R15, on the
 layout before finding 18's fix). Release 1.1 used 2.5 to 7.5 ns (a
 flat 0.5 ns for the pads and wires), which even the fast sender breaks at
 the slow corner (2.27 to 7.78 ns on R11's layout).

@@ -200,6 +200,14 @@ scripts-selftest: scripts-views
 	    echo "PASS  lane window failed on the narrow budget: $$(grep '^FAIL  lane window' $(SCRIPTS_SELFTEST)/lane_window.log)"; \
 	  else echo "FAIL  lane window did not fail on the narrow budget"; grep -E '^(PASS|FAIL)' $(SCRIPTS_SELFTEST)/lane_window.log; exit 1; fi
 
+	@# Lane window: the lane budget counted from the clock at the registers
+	@sed '/^against = "pin"$$/d' signoff/quad.toml > $(SCRIPTS_SELFTEST)/quad_mean.toml
+	@! cmp -s signoff/quad.toml $(SCRIPTS_SELFTEST)/quad_mean.toml || { echo "FAIL  lane window: the lane budget's reference was not found"; exit 1; }
+	@QUAD_CONFIG=$(SCRIPTS_SELFTEST)/quad_mean.toml CASE=slow-sender $(call flat_run,lane_window,slow,func,$(SCRIPTS_SELFTEST)/lane_window_mean.log,$(SCRIPTS_VIEWS)); \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  input .*does not count its budget from the pins' $(SCRIPTS_SELFTEST)/lane_window_mean.log; then \
+	    echo "PASS  lane window failed on a budget from the registers' clock: $$(grep '^FAIL  input' $(SCRIPTS_SELFTEST)/lane_window_mean.log)"; \
+	  else echo "FAIL  lane window did not fail on a budget from the registers' clock"; grep -E '^(PASS|FAIL)' $(SCRIPTS_SELFTEST)/lane_window_mean.log; exit 1; fi
+
 	@# TopMetal2 spacing: two wide straps 4 um apart
 	@if $(PYTHON_EXE) scripts/tm2_spacing.py tests/cases/scripts/tm2_close_straps.txt > $(SCRIPTS_SELFTEST)/tm2.log 2>&1; then \
 	  echo "FAIL  TopMetal2 spacing passed two wide straps 4 um apart"; exit 1; fi

@@ -36,6 +36,16 @@ if {$entry < 0 || ![regexp -start $entry {input_ns = \[([-0-9.]+), ([-0-9.]+)\]}
     fail_input $check_name "no lane input_ns entry in $config"
 }
 
+# The window below is pin to pin, so the budget must count from lane_clk
+# at the partition pin too, not from the clock at the registers.
+set entry_end [string first {[[} $text [expr {$entry + 1}]]
+if {$entry_end < 0} {
+    set entry_end end
+}
+if {![regexp {\nagainst = "pin"\n} [string range $text $entry $entry_end]]} {
+    fail_input $check_name "the lane entry in $config does not count its budget from the pins (against = \"pin\")"
+}
+
 # Arrival at the first cells inside the partition
 # Returns {edge transition early late} for every path that reaches one of
 # the leaf loads of the port's net inside the partition, times counted

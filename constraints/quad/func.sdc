@@ -19,18 +19,19 @@ source constraints/quad/boundary.sdc
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set lane [at_mean_arrival lane_clk]
 
 # Sensor lane, both edges
 # The chip's pins give 3.0 ns min and 7.0 ns max after each edge. The pads
 # delay a falling edge more than a rising one, by up to 1.4 ns with slow
 # board edges, so data and lane_clk reach the partition 1.57 to 8.48 ns
-# apart at worst (slow corner, slow sender). We take 1.4 and 8.6 ns.
+# apart at worst (slow corner, slow sender). We take 1.4 and 8.6 ns, pin
+# to pin, so the delays count from lane_clk at its port and the timer adds
+# the partition's own lane clock mux and tree at the capture side.
 set lane_inputs [get_ports {lane_data[*] lane_frame}]
-set_input_delay {*}$lane -min 1.4 $lane_inputs
-set_input_delay {*}$lane -max 8.6 $lane_inputs
-set_input_delay {*}$lane -min 1.4 -clock_fall -add_delay $lane_inputs
-set_input_delay {*}$lane -max 8.6 -clock_fall -add_delay $lane_inputs
+set_input_delay -clock lane_clk -min 1.4 $lane_inputs
+set_input_delay -clock lane_clk -max 8.6 $lane_inputs
+set_input_delay -clock lane_clk -min 1.4 -clock_fall -add_delay $lane_inputs
+set_input_delay -clock lane_clk -max 8.6 -clock_fall -add_delay $lane_inputs
 
 # Register port
 set_input_delay {*}$core -min 0.0 [get_ports {cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*]}]

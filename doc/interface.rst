@@ -14,19 +14,20 @@ Each lane carries 16-bit sensor words on ``lane_data[3:0]`` and ``lane_frame``,
 sampled on both edges of ``lane_clk`` (50 MHz, 8 bits per cycle). A word takes
 one ``lane_clk`` cycle with ``lane_frame`` high and the next with it low:
 
-========================  =============  =================
+========================  ==============  =================
 Edge                      ``lane_frame``  ``lane_data``
-========================  =============  =================
-rising, first cycle       1              word[15:12]
-falling, first cycle      1              word[11:8]
-rising, second cycle      0              word[7:4]
-falling, second cycle     0              word[3:0]
-========================  =============  =================
+========================  ==============  =================
+rising, first cycle       1               word[15:12]
+falling, first cycle      1               word[11:8]
+rising, second cycle      0               word[7:4]
+falling, second cycle     0               word[3:0]
+========================  ==============  =================
 
 A word starts at a rising edge with ``lane_frame`` high after a cycle in
 which it was low. ``lane_frame`` is sampled on the rising edges only; its
-value at the falling edge is not used. ``lane_frame`` stays low while the lane is idle. Words can
-follow each other with no idle cycle, one every 40 ns.
+value at the falling edge is not used. ``lane_clk`` runs without pause, and
+``lane_frame`` stays low while the lane is idle. Words can follow each other
+with no idle cycle, one every 40 ns.
 
 Sensor word format
 ~~~~~~~~~~~~~~~~~~
@@ -110,33 +111,36 @@ Port                 Direction  Width   Use
 ``evt_flow_y``       out        13      plane gradient in y, signed
 ===================  =========  ======  =====================================================
 
-Results leave in admission order. ``evt_valid`` rises exactly L = 16 core
-cycles after ``evt_admit`` for the same event, for every event. The result
-fields are 0 in cycles without ``evt_valid``. At most one event is admitted
-in any 8 consecutive cycles.
+Results leave in admission order. ``evt_admit`` is high in the cycle after
+the event's admission. ``evt_valid`` rises exactly L = 16 core cycles after
+``evt_admit`` for the same event, for every event. The result fields are 0
+in cycles without ``evt_valid``. At most one event is admitted in any 8
+consecutive cycles.
 
 A read: when ``cfg_rd`` is high at the pins in cycle n, ``stat_rdata`` shows
-the register at ``cfg_addr`` from cycle n + 2 until the next read. A write:
-``cfg_wr`` high in cycle n writes ``cfg_wdata`` to ``cfg_addr``, and the new
-value acts from cycle n + 2. A read and a write in the same cycle are both
-done; the read returns the old value.
+the value that the register at ``cfg_addr`` had in cycle n + 1, from cycle
+n + 2 until the next read. A write: ``cfg_wr`` high in cycle n writes
+``cfg_wdata`` to ``cfg_addr``, and the new value acts from cycle n + 2. A
+read and a write in the same cycle are both done; the read returns the old
+value.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-======  ================  ======  ========  ===============================================
+======  ================  ======  ========  ====================================================================
 Addr    Name              Access  Reset     Meaning
-======  ================  ======  ========  ===============================================
+======  ================  ======  ========  ====================================================================
 0x0     LANE_CONTROL      RW      0         [0] lane reset, held while 1
 0x1     AGE_LIMIT         RW      12000     [13:0] ticks; pixels this old or older are stale
 0x2     FRESH_WINDOW      RW      1000      [13:0] ticks; younger circle pixels are fresh
-0x3     STATUS            RO      0         [0] surface ready, [1] time known
+0x3     STATUS            RO      0         [0] surface ready, [1] a TIME word seen since ``rst_n`` or the last
+                                            lane reset
 0x4     DROPPED_WORDS     RO      0         [31:0] sensor words dropped at a full FIFO
-0x5     GAP_WORDS         RO      0         [31:0] gap words stored
+0x5     GAP_WORDS         RO      0         [31:0] gap words that the write side inserted
 other   \-                \-      \-        writes ignored, reads 0
-======  ================  ======  ========  ===============================================
+======  ================  ======  ========  ====================================================================
 
-Counters wrap at 2^32. Read data of 16-bit registers is zero-extended.
+Counters wrap at 2^32. Bits outside a field read 0.
 
 Time surface
 ~~~~~~~~~~~~
@@ -199,7 +203,7 @@ A circle passes when its fresh pixels form exactly one contiguous arc
 radius 4, and neither pixel just outside the arc is clipped. The event is a
 corner when both circles pass.
 
-Plane fit. Over the 5 x 5 pixels with |dx| <= 2 and |dy| <= 2, leaving out
+Plane fit. Over the 5 x 5 pixels with \|dx| <= 2 and \|dy| <= 2, leaving out
 the centre and every clipped or stale pixel, let a = (t_event - t_pixel) mod
 32,768 be each pixel's age. Then
 
@@ -208,7 +212,7 @@ the centre and every clipped or stale pixel, let a = (t_event - t_pixel) mod
 
 For a full patch this is 50 times the least-squares slope of the age
 plane, in ticks per pixel. It points toward older pixels, that is against
-the motion of the edge, and the normal-flow velocity is -50 flow / |flow|^2
+the motion of the edge, and the normal-flow velocity is -50 flow / \|flow|^2
 pixels per tick. The sums are taken exactly before
 saturation.
 
@@ -298,8 +302,8 @@ Tracker
 
 The tracker holds 64 tracks, each valid or free, with a position (x, y) and
 a flow (fx, fy). Corners are taken one at a time in merge order. For a
-corner at (X, Y) with flow (FX, FY): among the valid tracks with |x - X| +
-|y - Y| <= TRACK_RADIUS, the nearest one is taken, the lowest number on a
+corner at (X, Y) with flow (FX, FY): among the valid tracks with \|x - X| +
+\|y - Y| <= TRACK_RADIUS, the nearest one is taken, the lowest number on a
 tie. Its position becomes (X, Y) and its flow ((fx + FX) >>> 1, (fy + FY)
 >>> 1), with the sum taken in 14 bits. With no such track, the lowest-numbered
 free track is started with (X, Y) and (FX, FY); with none free, the track at
@@ -340,10 +344,10 @@ N-4 to N-1   check     CRC-16 of nibbles 0 to N-5
 ===========  ========  =================================================
 
 A read is 16 nibbles. A write of k words is 16 + 8k nibbles and writes
-address, address + 1 and so on. The check is CRC-16 with polynomial 0x1021,
-initial value 0xFFFF, no reflection and no final XOR, taken over the nibbles
-four bits at a time, most significant bit first. Frames are at least one
-``host_clk`` cycle apart.
+address, address + 1 and so on, wrapping from 0xFFFF to 0x0000. The check
+is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no
+final XOR, taken over the nibbles four bits at a time, most significant bit
+first. Frames are at least one ``host_clk`` cycle apart.
 
 A packet is malformed when, in this order of priority (a frame that ends
 before a field is complete fails that field's own check, so a 1-nibble frame
@@ -395,13 +399,14 @@ Addr              Name                Access  Reset       Meaning
 0x0019            RECORDS_SENT        RO      0           records sent, replies included
 0x0020 + c        MALFORMED c         RO      0           [7:0] malformed packets of cause c (0 to 6)
 0x0100 + 16n + a  partition n, reg a  \-      \-          register a of partition n
-0x0140 + a        all partitions      WO      \-          writes register a of every partition
+0x0140 + a        all partitions      WO      \-          writes register a of every partition, reads 0
 other             \-                  \-      \-          writes ignored, reads 0
 ================  ==================  ======  ==========  =================================================
 
 Counters are 32 bits and wrap, except MALFORMED, which counts in 8 bits and
 wraps. A read of a counter returns its value after every request that ended
-before the read.
+before the read. MALFORMED counts every malformed packet that ended before
+the read and may count later ones.
 
 Clocks, modes and resets
 ------------------------
@@ -410,18 +415,21 @@ In ``func`` ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1
 every clock domain runs on ``core_clk`` and every reset synchronizer is
 bypassed; ``rst_n`` must then be held high.
 
-==============  ==================================  ===================  ==========================================
-Reset           Clears                              Minimum length       Seen on the other side
-==============  ==================================  ===================  ==========================================
-``rst_n``       everything                          400 ns               \-
-lane reset      lane capture, lane FIFO both sides,  32 core cycles      the FIFO reads empty until both sides are
-                decoder state; surface re-init                           out of reset; admitted events complete
-output reset    record queue, host serializer;      32 core cycles      ``tx_frame`` and ``tx_data`` 0; corners
-                corners arriving are dropped                             arriving meanwhile counted as dropped; a
-                                                                         read reply waits for the release
-break           receiver, host FIFO both sides      256 ``host_clk``    nothing reaches the core; requests already
-                                                                         in the FIFO are discarded
-==============  ==================================  ===================  ==========================================
+==============  ==========================================  ================  ==========================================
+Reset           Clears                                      Minimum length    Seen on the other side
+==============  ==========================================  ================  ==========================================
+``rst_n``       everything                                  400 ns            \-
+lane reset      lane capture, lane FIFO both sides,         32 core cycles    the FIFO reads empty until both sides are
+                decoder state; surface re-init.                               out of reset; admitted events complete
+                DROPPED_WORDS, GAP_WORDS and the RW
+                registers are kept.
+output reset    record queue, host serializer. The          32 core cycles    ``tx_frame`` and ``tx_data`` 0; corners
+                tracker still takes the corners that                          arriving meanwhile counted as dropped; a
+                arrive. Records cleared from the queue                        read reply waits for the release
+                are not counted in DROPPED_RECORDS.
+break           receiver, host FIFO both sides              256 ``host_clk``  nothing reaches the core; requests already
+                                                                              in the FIFO are discarded
+==============  ==========================================  ================  ==========================================
 
 A lane reset shorter than its minimum is not supported: held for a single
 core cycle, it can let an event captured before it come out after the
@@ -433,11 +441,16 @@ No port accepts a transfer while the logic behind it is in reset. A lane
 word that ends while its lane is in reset is lost, as is a packet that ends
 during a break. A reset ends at the pin (``rst_n`` rising, ``rx_frame``
 falling after a break) or when the register write that clears its bit takes
-effect, and the first access after that is served normally: a lane word that
-starts at the next rising ``lane_clk`` edge, or a packet that starts at the
-next rising ``host_clk`` edge.
+effect. After ``rst_n``, the first lane word or packet may start from the
+second rising edge of its clock after ``rst_n`` rises at the pin. The
+partition's register port takes accesses from the third rising ``core_clk``
+edge after the release reaches its synchronizer, which is at most 12.8 ns
+after the pin. After a break, or after a register write that ends a reset,
+the next rising edge is served.
 
-The host FIFO holds 16 requests (a read, or one word of a write). Requests
-behind a read that waits for reply space wait too; a read issued while the
-output path is held in reset therefore waits until the output reset is
-released, and only a break clears the requests behind it.
+The host FIFO holds 16 requests (a read, or one word of a write). A read
+takes its value in turn and its reply then waits for reply space. Writes
+behind it take effect meanwhile. The next read, and every request behind it,
+waits until that reply is written, so the core holds one waiting reply and
+one request beside the 16 in the FIFO. A reply held by an output reset
+leaves once the reset is released. A break does not discard it.

@@ -86,6 +86,16 @@ module evcat_chip_output_tb;
   int taken = 0;
   int replies = 0;
 
+  // Records the queue accepted during the reset trials, each with the number of output resets before it
+  typedef struct packed {
+    int epoch;
+    logic [63:0] value;
+  } accepted_record;
+
+  accepted_record expected[$];
+  bit link_check = 0;
+  int resets = 0;
+
   // Strobes are sampled late in the cycle, after the inputs have changed at the falling edge
   always begin
     @(negedge core_clk);
@@ -95,6 +105,10 @@ module evcat_chip_output_tb;
       taken += record_taken;
       replies += reply_written;
     end
+    if (link_check && in_valid && !corner_dropped)
+      expected.push_back('{resets, in_record});
+    if (link_check && reply_written)
+      expected.push_back('{resets, {2'b10, 14'd0, reply_addr, reply_data}});
   end
 
   // Host side: one byte at each tx_clk edge, a record starts with tx_frame at a rising edge
@@ -130,8 +144,99 @@ module evcat_chip_output_tb;
     end
   endtask
 
-  always @(posedge tx_clk) host_sample(1);
-  always @(negedge tx_clk) host_sample(0);
+  bit host_check = 1;
+
+  always @(posedge tx_clk) if (host_check) host_sample(1);
+  always @(negedge tx_clk) if (host_check) host_sample(0);
+
+  // Link monitor for the reset trials
+  // A record starts where tx_frame rises and takes the next eight bytes. Its
+  // value must be the oldest record still expected, or a later one when every
+  // record skipped was accepted before an output reset that could clear it.
+  int clear_cycles = 0;
+  int link_index = -1;
+  logic [63:0] link_shift;
+  logic [7:0] link_frames;
+  logic frame_before = 0;
+  int records_checked = 0;
+  int records_cut = 0;
+  int records_skipped = 0;
+
+  always begin
+    @(negedge core_clk);
+    #1;
+    clear_cycles = clear ? clear_cycles + 1 : 0;
+  end
+
+  function automatic bit given(logic [63:0] value);
+    int index = -1;
+    foreach (expected[i])
+      if (index < 0 && expected[i].value === value)
+        index = i;
+    if (index < 0)
+      return 0;
+    repeat (index) begin
+      if (expected[0].epoch == resets) begin
+        $display("%t link: record %h missing with no output reset since it was accepted", $time, expected[0].value);
+        errors++;
+      end else begin
+        records_skipped++;
+      end
+      expected.delete(0);
+    end
+    expected.delete(0);
+    return 1;
+  endfunction
+
+  task automatic link_sample(bit rising);
+    bit found;
+    if (tx_frame === 1'b1 && (link_index < 0 || (link_index >= 2 && frame_before === 1'b0))) begin
+      if (link_index >= 0) begin
+        $display("%t link: record cut after %0d bytes by the next frame", $time, link_index);
+        records_cut++;
+        errors++;
+      end
+      if (!rising) begin
+        $display("%t link: record starts at a falling tx_clk edge", $time);
+        errors++;
+      end
+
+      // The serializer may take the reset one tx_clk2x edge late, so a start in
+      // the first tx_clk cycle of the reset is allowed.
+      if (clear_cycles >= 4) begin
+        $display("%t link: record starts %0d core cycles into the output reset", $time, clear_cycles);
+        errors++;
+      end
+      link_index = 0;
+      link_frames = 0;
+    end
+    frame_before = tx_frame;
+
+    if (link_index < 0) begin
+      if (tx_data !== 8'd0 || tx_frame !== 1'b0) begin
+        $display("%t link: tx_data %h tx_frame %b between records", $time, tx_data, tx_frame);
+        errors++;
+      end
+    end else begin
+      link_shift = {link_shift[55:0], tx_data};
+      link_frames = {link_frames[6:0], tx_frame};
+      link_index++;
+      if (link_index == 8) begin
+        link_index = -1;
+        found = given(link_shift);
+        if (link_frames !== 8'b1100_0000 || !found) begin
+          $display("%t link: record %h with frame bits %b is cut or was never given", $time, link_shift, link_frames);
+          records_cut++;
+          errors++;
+        end else begin
+          records_checked++;
+        end
+      end
+    end
+  endtask
+
+  always @(posedge tx_clk) if (link_check) link_sample(1);
+  always @(negedge tx_clk) if (link_check) link_sample(0);
 
   // Tracker side: a record or a reply slot on every other cycle at most
   int accepted = 0;
@@ -195,6 +300,59 @@ module evcat_chip_output_tb;
     end
     sent.delete();
     received.delete();
+  endtask
+
+  // Tracker side for the reset trials: corners and read replies, keeping the queue a few records deep
+  bit feeding = 0;
+
+  initial begin
+    int count;
+    bit written;
+    count = 0;
+    wait (feeding);
+    while (feeding) begin
+      if (clear) begin
+        push_record(corner(4096 + count++), written);
+        repeat (30) @(negedge core_clk);
+      end else if (u_queue.used > 12) begin
+        @(negedge core_clk);
+      end else if (count % 5 == 4) begin
+        push_reply(16'h0008 + 16'(count % 8), 32'h5200_0000 + count);
+        count++;
+      end else begin
+        push_record(corner(4096 + count++), written);
+      end
+    end
+  end
+
+  // One output reset at a given core cycle of a corner record or a reply on the link
+  int trials = 0;
+  int trials_cut = 0;
+
+  task automatic reset_trial(int offset, int length, bit reply);
+    int cut_before;
+    int checked_before;
+    cut_before = records_cut;
+    do begin
+      @(posedge tx_frame);
+      #1;
+    end while ((tx_data[7:6] == 2'b10) != reply);
+    @(negedge core_clk);
+    repeat (offset) @(negedge core_clk);
+    clear = 1;
+    resets++;
+    repeat (length) @(negedge core_clk);
+    clear = 0;
+
+    checked_before = records_checked;
+    repeat (120) @(negedge core_clk);
+    if (records_checked - checked_before < 2) begin
+      $display("%t link: %0d records in 120 core cycles after the output reset", $time, records_checked - checked_before);
+      errors++;
+    end
+    trials++;
+    if (records_cut != cut_before)
+      trials_cut++;
   endtask
 
   initial begin
@@ -265,6 +423,35 @@ module evcat_chip_output_tb;
     push_record(corner(n++), written);
     drain();
     compare("after reset");
+
+    // Output reset at every core cycle of a record on a busy link
+    host_check = 0;
+    link_check = 1;
+    feeding = 1;
+    for (int offset = 0; offset < 16; offset++) begin
+      reset_trial(offset, 300, 0);
+      reset_trial(offset, 300, 1);
+    end
+
+    // Minimum length of 32 core cycles, then random ones
+    for (int offset = 0; offset < 16; offset++)
+      reset_trial(offset, 32, offset % 2);
+    for (int i = 0; i < 8; i++)
+      reset_trial($urandom_range(15), $urandom_range(400, 32), $urandom_range(1));
+    feeding = 0;
+    drain();
+    link_check = 0;
+
+    foreach (expected[i]) begin
+      if (expected[i].epoch == resets) begin
+        $display("link: record %h never sent", expected[i].value);
+        errors++;
+      end
+    end
+    $display("output reset: %0d trials, %0d cut a record; %0d records checked, %0d cut, %0d skipped",
+             trials, trials_cut, records_checked, records_cut, records_skipped);
+    sent.delete();
+    received.delete();
 
     $display("records taken %0d, drops %0d, replies %0d", taken, drops, replies);
     if (errors == 0) begin

@@ -329,3 +329,66 @@ third, in the RTL, after its closing run.
        unit-verilator``), which failed on the old RTL and passes on the
        fixed one (on the working tree of 20a9c64, before run R19). The
        closing run R19 signed off the fixed RTL but runs no unit bench.
+
+Release 1.3 mends three faults found in release 1.2 after it was closed.
+Each changes the RTL or the constraints, so both levels were laid out and
+signed off again in run R20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - An output reset written while a record is on the host link cut it.
+       The serializer's clear had priority over a record in progress, so
+       the corner record 0x480c60796c000000 left as 48, 0c, 60 and five
+       zero bytes, framed like a good record, or ``tx_frame`` was high for
+       one byte only. The link has no check word or length, so the host
+       cannot tell.
+     - high
+     - The output reset acts on the serializer only between records. A
+       record or read reply that has started leaves whole, and no record
+       starts while the reset is asserted.
+     - Output unit bench (``evcat_chip_output``): the output reset at every
+       offset of a record on the link, with a monitor that checks every
+       record whole and in order. It failed with 49 of 56 trials cutting a
+       record before the fix.
+   * - 20
+     - A lane reset in an overload could leave DROPPED_WORDS or GAP_WORDS
+       wrong until ``rst_n``. The lane reset cleared the write side's drop
+       state and pointers asynchronously to ``lane_clk``, and they drive
+       the enables of the drop and gap counters, which it keeps. An enable
+       that changed in the counters' setup and hold window could leave a
+       count and its Gray copy apart (the count stepping from 0111 to 1111
+       while its Gray copy kept gray(7)), and the core then added 9 for
+       the next drop.
+     - medium
+     - The lane reset bit crosses into the lane domain through a two-stage
+       synchronizer and clears the write side synchronously, so the
+       counters' enables change only at a ``lane_clk`` edge. The only
+       other asynchronous reset in the RTL of either level is ``rst_n``,
+       which the synchronizer of every domain asserts at once.
+     - Lane unit bench (``evcat_lane``): the lane reset at every phase of
+       the word period in an overload and aimed at the gap word, with the
+       counter bits taking their old or new value at random after an
+       edge whose enable moved inside a 300 ps window. It failed with 30
+       errors before the fix. The ``lane_enable`` proof holds on the new
+       lane, and sign-off's crossing check lists the new synchronizer.
+   * - 21
+     - The partition timed its lane inputs from the mean clock arrival at
+       its registers, while the specification derives the 1.4 to 8.6 ns
+       budget at the pins. The hold check on the lane inputs was
+       optimistic by the partition's lane clock insertion, and ``make
+       lane-window`` compared a pin-to-pin window with a budget in another
+       reference.
+     - medium
+     - The lane inputs count from ``lane_clk`` at the partition pin, in the
+       constraints and in the sign-off configuration.
+     - Partition sign-off of run R20, timed against the pins; ``make
+       lane-window``, which now also fails on a lane budget that does not
+       count from the pins (self-test).

@@ -267,7 +267,8 @@ A record is 64 bits, sent as eight bytes on ``tx_data``, most significant
 first, one byte on each edge of ``tx_clk``, starting with a rising edge.
 ``tx_frame`` is high with the first two bytes and low with the other six.
 When no record is waiting, ``tx_data`` and ``tx_frame`` are 0. Records leave
-back to back when the queue holds them, one every 102.4 ns.
+back to back when the queue holds them, one every 102.4 ns. A record that has
+started always leaves whole, also when an output reset is written meanwhile.
 
 Corner record:
 
@@ -423,10 +424,12 @@ lane reset      lane capture, lane FIFO both sides,         32 core cycles    th
                 decoder state; surface re-init.                               out of reset; admitted events complete
                 DROPPED_WORDS, GAP_WORDS and the RW
                 registers are kept.
-output reset    record queue, host serializer. The          32 core cycles    ``tx_frame`` and ``tx_data`` 0; corners
-                tracker still takes the corners that                          arriving meanwhile counted as dropped; a
-                arrive. Records cleared from the queue                        read reply waits for the release
-                are not counted in DROPPED_RECORDS.
+output reset    record queue, host serializer. The          32 core cycles    a record or reply that has started on the
+                tracker still takes the corners that                          link leaves whole, then ``tx_frame`` and
+                arrive. Records cleared from the queue                        ``tx_data`` are 0; corners arriving
+                are not counted in DROPPED_RECORDS.                           meanwhile counted as dropped; a reply not
+                                                                              yet queued waits for the release, and one
+                                                                              in the queue is cleared and never sent
 break           receiver, host FIFO both sides              256 ``host_clk``  nothing reaches the core; requests already
                                                                               in the FIFO are discarded
 ==============  ==========================================  ================  ==========================================

@@ -1,18 +1,18 @@
 name,figure,value
 chip,bench_cycles_per_event,8
-chip,cell_area_um2,609999
-chip,core_area_um2,5.98769e+06
-chip,die_area_um2,1.00344e+07
+chip,cell_area_um2,611030
+chip,core_area_um2,5.99e+06
+chip,die_area_um2,1.00374e+07
 chip,excepted_endpoints,379
 chip,exceptions,19
-chip,hold_slack_ns,0.066716
+chip,hold_slack_ns,0.101564
 chip,max_delays_ns,19.2
 chip,period_ns,6.4
-chip,power_mw,300.1
-chip,setup_slack_ns,0.362705
-chip,synth_cells,27495
+chip,power_mw,296.365
+chip,setup_slack_ns,0.513552
+chip,synth_cells,27769
 chip,timed_endpoints,32918
-chip,wire_length_um,2.31034e+06
+chip,wire_length_um,2.19452e+06
 quad,bench_back_to_back_pairs,59
 quad,bench_corners,485
 quad,bench_cycles_per_event,8
@@ -34,16 +34,16 @@ quad,bench_test_mode_words,204
 quad,bench_words,2391
 quad,bench_words_lost_in_reset,24
 quad,bench_wrap_ticks,71700
-quad,cell_area_um2,453772
+quad,cell_area_um2,449917
 quad,core_area_um2,1.11155e+06
 quad,die_area_um2,1.15086e+06
-quad,excepted_endpoints,102
+quad,excepted_endpoints,94
 quad,exceptions,11
-quad,hold_slack_ns,0.142161
+quad,hold_slack_ns,0.121478
 quad,max_delays_ns,19.2
 quad,period_ns,6.4
-quad,power_mw,62.7956
-quad,setup_slack_ns,0.206963
-quad,synth_cells,24081
-quad,timed_endpoints,17414
-quad,wire_length_um,2.047e+06
+quad,power_mw,61.9856
+quad,setup_slack_ns,0.155301
+quad,synth_cells,24050
+quad,timed_endpoints,17416
+quad,wire_length_um,2.08402e+06

@@ -420,3 +420,47 @@ figures use ideal clocks. A dash means the stage was not reached.
      - 0
      - 609,999
      - :doc:`r19-release-1.2-closing`
+   * - R20
+     - c181bfd
+     - quad
+     - release 1.3 (findings 19 to 21), clean closing run: SIGNOFF PASS
+     - +0.155
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 449,917
+     - :doc:`r20-release-1.3-closing`
+   * - R20
+     - c181bfd
+     - chip
+     - release 1.3 (findings 19 to 21), clean closing run: SIGNOFF PASS
+     - +0.514
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 611,030
+     - :doc:`r20-release-1.3-closing`
+   * - R20
+     - c181bfd (record uncommitted, then caabf04)
+     - quad
+     - release 1.3, release run (--release) on R20's build: PASS
+     - +0.155
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 449,917
+     - :doc:`r20-release-1.3-closing`
+   * - R20
+     - c181bfd (record uncommitted, then caabf04)
+     - chip
+     - release 1.3, release run (--release) on R20's build: PASS
+     - +0.514
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 611,030
+     - :doc:`r20-release-1.3-closing`

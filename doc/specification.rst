@@ -204,6 +204,12 @@ and the host receiver can each be reset alone (see the interface page for
 what each reset clears and what the other side sees). A reset of either side
 of a Gray-coded FIFO resets both sides, the far one through its own
 synchronizer, and the FIFO reads empty until both are out of reset.
+``rst_n`` is the only asynchronous reset. The lane, output and break
+resets act as synchronous clears, so a register that one of them leaves
+alone, such as the lane's drop and gap counts, never sees its inputs
+change between two edges of its clock. The lane reset reaches the lane
+side two or three ``lane_clk`` cycles after the core side, through a
+two-stage synchronizer.
 
 Partition datapath
 ------------------

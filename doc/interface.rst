@@ -456,4 +456,5 @@ takes its value in turn and its reply then waits for reply space. Writes
 behind it take effect meanwhile. The next read, and every request behind it,
 waits until that reply is written, so the core holds one waiting reply and
 one request beside the 16 in the FIFO. A reply held by an output reset
-leaves once the reset is released. A break does not discard it.
+leaves once the reset is released. A break discards the request that the
+core holds, as it does those in the FIFO, but not the waiting reply.

@@ -5,7 +5,8 @@ module evcat_chip_output_tb;
 
   logic core_clk = 0;
   logic rst_n;
-  logic clear = 0;
+  logic reset_write = 0;
+  logic clear;
   logic in_valid = 0;
   logic in_reply_slot = 0;
   logic [63:0] in_record = 0;
@@ -62,15 +63,40 @@ module evcat_chip_output_tb;
     .record_taken   (record_taken)
   );
 
+  // The output reset is a register on core_clk, as in the register block: the
+  // bench's write takes effect at the next rising edge.
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      clear <= 1'b0;
+    else
+      clear <= reset_write;
+
+  // tx_clk2x comes from a register on core_clk. In the layout, the
+  // serializer's registers take at a rising edge shared with core_clk the
+  // values that the output reset, hold and hold_full had before that edge;
+  // the timing checks them so. In zero-delay simulation the divider's edge is
+  // evaluated after the core registers have changed, so the serializer would
+  // see the new values. Copies taken on the falling edge of core_clk give it
+  // the values from before each shared edge, as in the layout.
+  logic tx_clear = 0;
+  logic [63:0] tx_hold = 0;
+  logic tx_hold_full = 0;
+
+  always @(negedge core_clk) begin
+    tx_clear <= clear;
+    tx_hold <= hold;
+    tx_hold_full <= hold_full;
+  end
+
   evcat_host_tx u_tx (
     .tx_clk2x    (tx_clk2x),
     .toggle_clk  (tx_toggle_clk),
     .rst_n       (tx_rst_n),
     .toggle_rst_n(tx_toggle_rst_n),
     .scan_en     (1'b0),
-    .clear       (clear),
-    .hold        (hold),
-    .hold_full   (hold_full),
+    .clear       (tx_clear),
+    .hold        (tx_hold),
+    .hold_full   (tx_hold_full),
     .take_toggle (take_toggle),
     .tx_clk      (tx_clk),
     .tx_data     (tx_data),
@@ -95,6 +121,9 @@ module evcat_chip_output_tb;
   accepted_record expected[$];
   bit link_check = 0;
   int resets = 0;
+
+  // An output reset counts from the edge at which it takes effect
+  always @(posedge clear) if (link_check) resets++;
 
   // Strobes are sampled late in the cycle, after the inputs have changed at the falling edge
   always begin
@@ -328,6 +357,7 @@ module evcat_chip_output_tb;
   // One output reset at a given core cycle of a corner record or a reply on the link
   int trials = 0;
   int trials_cut = 0;
+  int taken_before_link = 0;
 
   task automatic reset_trial(int offset, int length, bit reply);
     int cut_before;
@@ -339,10 +369,9 @@ module evcat_chip_output_tb;
     end while ((tx_data[7:6] == 2'b10) != reply);
     @(negedge core_clk);
     repeat (offset) @(negedge core_clk);
-    clear = 1;
-    resets++;
+    reset_write = 1;
     repeat (length) @(negedge core_clk);
-    clear = 0;
+    reset_write = 0;
 
     checked_before = records_checked;
     repeat (120) @(negedge core_clk);
@@ -405,7 +434,7 @@ module evcat_chip_output_tb;
     for (int i = 0; i < 40; i++)
       push_record(corner(n++), written);
     repeat (30) @(negedge core_clk);
-    clear = 1;
+    reset_write = 1;
     repeat (32) @(negedge core_clk);
     if (tx_data !== 8'd0 || tx_frame !== 1'b0 || u_queue.used != 0 || hold_full) begin
       $display("output reset leaves data behind");
@@ -416,7 +445,7 @@ module evcat_chip_output_tb;
       $display("record accepted during the output reset");
       errors++;
     end
-    clear = 0;
+    reset_write = 0;
     byte_index = -1;
     received.delete();
     sent.delete();
@@ -424,8 +453,11 @@ module evcat_chip_output_tb;
     drain();
     compare("after reset");
 
-    // Output reset at every core cycle of a record on a busy link
+    // Output reset at every core cycle of a record on a busy link. Every
+    // record that starts on the link leaves whole and is counted as taken,
+    // also one that starts at the edge at which the output reset takes effect.
     host_check = 0;
+    taken_before_link = taken;
     link_check = 1;
     feeding = 1;
     for (int offset = 0; offset < 16; offset++) begin
@@ -450,6 +482,13 @@ module evcat_chip_output_tb;
     end
     $display("output reset: %0d trials, %0d cut a record; %0d records checked, %0d cut, %0d skipped",
              trials, trials_cut, records_checked, records_cut, records_skipped);
+    $display("output reset: %0d records started on the link, %0d counted as taken",
+             records_checked + records_cut, taken - taken_before_link);
+    if (taken - taken_before_link != records_checked + records_cut) begin
+      $display("output reset: records taken %0d, records on the link %0d",
+               taken - taken_before_link, records_checked + records_cut);
+      errors++;
+    end
     sent.delete();
     received.delete();
 

@@ -85,7 +85,9 @@ module evcat_record_queue (
     wire        reader_clk;
     wire [31:0] queue_rdata;
 
-    assign record_taken = take_detect & ~clear;
+    // Every take is a record that leaves whole, also one that the serializer
+    // starts at the edge at which the output reset takes effect.
+    assign record_taken = take_detect;
 
     evcat_clock_gate u_reader_gate (
         .clk        (clk),

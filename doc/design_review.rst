@@ -392,3 +392,37 @@ signed off again in run R20.
      - Partition sign-off of run R20, timed against the pins; ``make
        lane-window``, which now also fails on a lane budget that does not
        count from the pins (self-test).
+
+Release 1.4 mends one fault found in release 1.3 after it was closed. It
+changes the top's RTL, so the top was laid out and both levels were signed
+off again in run R21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - RECORDS_SENT missed a record that the serializer started at the
+       rising edge at which an output reset took effect. ``tx_clk2x`` comes
+       from a register on ``core_clk``, so at a shared edge the serializer
+       takes the output reset as it was before the edge and starts the
+       record, which leaves whole. The queue saw the take one cycle later
+       together with the reset and did not count it. With records back to
+       back and 24 output resets, RECORDS_SENT read 2,377 after 2,379
+       records. A zero-delay simulation of the RTL does not show it,
+       because there the divider's edge comes after the core registers
+       have changed.
+     - low
+     - The queue counts every take. The serializer starts a record only
+       when it takes one, and a started record always leaves whole.
+     - Output unit bench (``evcat_chip_output``), which gives the
+       serializer the output reset, ``hold`` and ``hold_full`` from before
+       each shared edge, as in the layout, and counts the records taken
+       against the records that start on the link. Before the fix it
+       counted 509 taken against 513 on the link in the 56 output-reset
+       trials.

@@ -110,20 +110,20 @@ every lane we take the earliest data arrival after a clock edge less that
 edge's latest arrival, and the latest data arrival less the next edge's
 earliest, at the first cells inside the partition, on the flat chip with
 its derates (``make lane-window`` and ``make board-edge``,
-``scripts/lane_window.tcl``; run R20):
+``scripts/lane_window.tcl``; run R21):
 
 =========  ====================  ====================
 Corner     Slow sender           Fast sender
 =========  ====================  ====================
-slow       1.569 to 8.488 ns     2.267 to 7.790 ns
-fast       2.424 to 7.601 ns     2.700 to 7.325 ns
+slow       1.567 to 8.482 ns     2.266 to 7.784 ns
+fast       2.423 to 7.598 ns     2.699 to 7.322 ns
 =========  ====================  ====================
 
 The slow sender at the slow corner gives the narrowest window, so the
 partition's lane budget is 1.4 to 8.6 ns after each edge. Like the window,
 it counts from ``lane_clk`` at the partition pin, so the partition's timing
 adds its own lane clock mux and tree at the capture side. It holds the
-window with 0.17 ns to spare at the early end and 0.11 ns at the late
+window with 0.17 ns to spare at the early end and 0.12 ns at the late
 end. Release 1.1 used 2.5 to 7.5 ns (a flat 0.5 ns for the pads and
 wires), which even the fast sender breaks at the slow corner (2.27 to
 7.78 ns on R11's layout).
@@ -132,25 +132,25 @@ The duty cycle at the registers. The ``core_clk`` pad delays the falling
 edge more than the rising one, so the low phase inside the chip is shorter
 than at the pin. Over every register, taking the latest opening edge and
 the earliest closing one as the pulse-width check does, the phases are
-these (func mode, 6.4 ns period, run R20). The slow sender leaves a low
+these (func mode, 6.4 ns period, run R21). The slow sender leaves a low
 phase of about a quarter of the period at the slow corner:
 
 =========  ==============  ===================  ===================
 Corner     Sender          High phase           Low phase
 =========  ==============  ===================  ===================
-slow       slow sender     3.418 to 3.694 ns    1.505 to 1.694 ns
-slow       fast sender     3.279 to 3.555 ns    2.192 to 2.380 ns
-fast       slow sender     3.278 to 3.402 ns    2.476 to 2.580 ns
-fast       fast sender     3.211 to 3.336 ns    2.748 to 2.853 ns
+slow       slow sender     3.401 to 3.720 ns    1.447 to 1.655 ns
+slow       fast sender     3.262 to 3.581 ns    2.134 to 2.342 ns
+fast       slow sender     3.269 to 3.417 ns    2.464 to 2.562 ns
+fast       fast sender     3.203 to 3.350 ns    2.737 to 2.834 ns
 =========  ==============  ===================  ===================
 
 In ``shift`` the same pad runs at 40 ns, and the low phase loses the same
 amount out of 20 ns. The lockup latches, the clock gates and the pulse
 widths are judged at these phases in both modes by the flat timing: the
 latches and gates by their setup and hold checks, the pulse widths by the
-kit's Liberty minimums (worst slack +1.484 ns in ``func`` at the slow
-corner, at a register of the lane read queue, ``u_lane.u_read``: a low
-phase of 1.804 ns against 0.320 ns; run R20).
+kit's Liberty minimums (worst slack +1.452 ns in ``func`` at the slow
+corner, at the record queue's holding register ``u_record_queue.hold``: a
+low phase of 1.739 ns against 0.287 ns; run R21).
 
 Half-cycle scan paths. A lockup latch opens on the low phase and the
 register after it captures on the next rising edge, so the path has the
@@ -161,16 +161,16 @@ segment's latch into the scan input of the ``tx_clk_toggle`` reset
 synchronizer failed by 0.565 ns on R11's layout. The ``func`` constraints
 of the chip therefore drop setup on the scan data inputs that the top's
 lockup latches on ``core_clk``, ``tx_clk2x`` and ``tx_clk_toggle`` feed
-into flops on the same clocks (five pins in R20, listed by query), and on
-nothing else. Hold on those inputs stays timed in both modes. In R20 the
-``tx_clk2x`` latch into the scan input of the ``tx_clk`` toggle register
-has +0.482 ns of hold slack in ``func`` at the slow corner and +0.186 ns
-at the fast one. The evidence that the chains carry no data while
+into flops on the same clocks (five pins in R21, listed by query), and on
+nothing else. Hold on those inputs stays timed in both modes. In R21 the
+five pins keep at least +0.599 ns of hold slack in ``func`` at the slow
+corner and +0.191 ns at the fast one, on the flat chip with the sign-off
+command's extraction. The evidence that the chains carry no data while
 ``scan_en`` is 0 is the chip bench's ``scan_noise`` run and ``make
 scan-noise`` on the routed netlists of both levels. The partitions'
 lockup latches keep their setup checks, which pass in the flat timing
 with both senders (0.84 ns or more at the slow corner with the slow
-sender in R15; not measured alone on R20's layout).
+sender in R15; not measured alone on R21's layout).
 
 ``make lockup-sce`` (one of ``make signoff``'s own checks) proves the
 exception on the chip's routed database. It takes the pins as the ``func``
@@ -181,9 +181,9 @@ input pad, and the pad's pin must be the ``scan_en`` port. The check then
 asks the timer whether the constraints hold ``scan_en`` at 0, and reads in
 the kit's Liberty at the slow, typical and fast corners that the pad passes
 its input unchanged and that the flop's next state, ``(SCE*SCD)+(!SCE*D)``,
-does not depend on ``SCD`` while ``SCE`` is 0. On the database of R20 the
-five pins are on five ``sg13g2_sdfrbpq_1``, each behind 11 to 24 cells of
-the ``scan_en`` tree with 4 or 8 inverters among them. The proof is
+does not depend on ``SCD`` while ``SCE`` is 0. On the database of R21 the
+five pins are on five ``sg13g2_sdfrbpq_1``, each behind 14 to 27 cells of
+the ``scan_en`` tree with 4 or 6 inverters among them. The proof is
 logical and stops at the chip's ``scan_en`` pin. It
 takes the database's connectivity as the layout's, which LVS checks, and
 the Liberty function as the cell's behaviour, so coupling inside the cell
@@ -193,7 +193,7 @@ pins and the partitions' lockup latches to the timing checks.
 
 The lane clocks capture on falling edges too, so the board's edge rate is
 part of their 3.5 ns insertion budget: 2.32 ns at the slow corner with
-the slow sender and 1.70 ns with the fast one (run R20).
+the slow sender and 1.70 ns with the fast one (run R21).
 
 Resets
 ~~~~~~
@@ -449,8 +449,8 @@ netlists of release 1.1 (run R11):
   3,120.94 um (10.03 mm2), against 11.47 mm2 in release 1.0 and the plan's
   first estimate of 6.8 mm2.
 
-Release 1.3's top synthesizes to 554,091 um2 of cells with scan (run
-R20), so the same steps give a top region 421.8 um wide, a core of
+Release 1.4's top synthesizes to 554,109 um2 of cells with scan (run
+R21), so the same steps give a top region 421.8 um wide, a core of
 2,495.52 x 2,400.30 um and a die of 3,216.16 x 3,120.94 um (10.04 mm2).
 
 The west side sets a floor on the core height. Each lane's six signal

@@ -464,3 +464,47 @@ figures use ideal clocks. A dash means the stage was not reached.
      - 0
      - 611,030
      - :doc:`r20-release-1.3-closing`
+   * - R21
+     - 36802f5 (record uncommitted, then committed with this record)
+     - quad
+     - release 1.4 (finding 22), clean closing run: SIGNOFF PASS, layout identical to R20's
+     - +0.155
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 449,917
+     - :doc:`r21-release-1.4-closing`
+   * - R21
+     - 36802f5 (record uncommitted, then committed with this record)
+     - chip
+     - release 1.4 (finding 22), clean closing run: SIGNOFF PASS
+     - +0.512
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 607,456
+     - :doc:`r21-release-1.4-closing`
+   * - R21
+     - 36802f5 (record uncommitted, then committed with this record)
+     - quad
+     - release 1.4, release run (--release) on R21's build: PASS
+     - +0.155
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 449,917
+     - :doc:`r21-release-1.4-closing`
+   * - R21
+     - 36802f5 (record uncommitted, then committed with this record)
+     - chip
+     - release 1.4, release run (--release) on R21's build: PASS
+     - +0.512
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 607,456
+     - :doc:`r21-release-1.4-closing`

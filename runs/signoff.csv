@@ -1,18 +1,18 @@
 name,figure,value
 chip,bench_cycles_per_event,8
-chip,cell_area_um2,611030
+chip,cell_area_um2,607456
 chip,core_area_um2,5.99e+06
 chip,die_area_um2,1.00374e+07
 chip,excepted_endpoints,379
 chip,exceptions,19
-chip,hold_slack_ns,0.101564
+chip,hold_slack_ns,0.087343
 chip,max_delays_ns,19.2
 chip,period_ns,6.4
-chip,power_mw,296.365
-chip,setup_slack_ns,0.513552
-chip,synth_cells,27769
+chip,power_mw,296.334
+chip,setup_slack_ns,0.511879
+chip,synth_cells,27763
 chip,timed_endpoints,32918
-chip,wire_length_um,2.19452e+06
+chip,wire_length_um,2.08677e+06
 quad,bench_back_to_back_pairs,59
 quad,bench_corners,485
 quad,bench_cycles_per_event,8

@@ -149,6 +149,18 @@ run wrote and had not yet been committed):
   leaves out the kit's extra rules, as the command does for a release of
   over 10,000 cells.
 
+``make handoff`` then passed in 38 s on the same build, with the checkout
+fast-forwarded to 0abdafa (the commits of this record, the pictures and the
+documents, which change none of the flow's inputs) and a clean tree. Its
+skew report is within every budget at both corners, with the figures of
+the own checks::
+
+    skew report slow: all passed
+    skew report fast: all passed
+    manifest: build/handoff/manifest.txt, commit 0abdafa2db6d9969e8e4a2414ced200236431ef9, working tree clean
+    quad: SIGNOFF PASS (build/signoff/quad/report.json)
+    chip: SIGNOFF PASS (build/signoff/chip/report.json)
+
 ``.ci/run`` passed on a clean clone of 2f78820 (the fix, its bench case
 and the design review) in 57 minutes (3,435 s), run beside the chip's
 sign-off run. Its log ends with the scan-noise self-test's pass and exit 0.
